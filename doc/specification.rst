@@ -1,0 +1,975 @@
+=========================
+Raipur-CTC specification
+=========================
+
+Design
+======
+
+Raipur-CTC computes complex matrix products C = A x B on FP16 operands with FP32 results.
+Eight identical tiles (``ctc_tile``) each form four complex products per cycle (``LANES`` = 4)
+and reduce them into their own pair of accumulators.
+The top level (``ctc_top``) holds the operand buffers, the B feeder, the result buffer,
+the register block and the sequencer that runs a job.
+
+- The array does up to 32 complex multiply-accumulates per cycle, sustained within a job
+  for long reductions, at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
+- A reduction runs over 4 to 256 complex elements.
+- Operands enter through a 256-bit load port, results leave on a 64-bit stream, and a
+  request/acknowledge register port on its own clock configures and starts jobs.
+- The tile is hardened once and placed eight times under the top.
+
+What is seen at the ports and registers is specified in the interface document.
+This document covers the arithmetic, the data flow, the implementation plan and the
+verification.
+
+Arithmetic
+==========
+
+The rules below are shared by the reference model, the RTL and the testbench, and results
+must match bit for bit.
+The scheme is a fused dot product that aligns every term to the largest exponent and
+truncates it, as described in *Floating-point computation and rounding*, sections
+"Fused dot product" and "HUAWEI Ascend".
+Unlike the scheme there, our accumulator stays in fixed point across the whole reduction and
+is rounded to FP32 only once.
+
+Complex product
+---------------
+
+For A = a + bi and B = c + di each lane forms three products:
+
+- k1 = c x (a+b)
+- k2 = a x (d-c)
+- k3 = b x (c+d)
+
+The real half is k1 - k3 and the imaginary half is k1 + k2.
+The tile forms a+b. The feeder at the top forms d-c and c+d once per B word and broadcasts
+them to all tiles.
+
+Formats
+-------
+
+FP16 is IEEE binary16 (*GPU floating-point arithmetic*, section "Supported formats").
+A subnormal FP16 value has the significand 0.fraction and the exponent -14.
+Exponent field 31 holds infinity (fraction 0) or NaN (fraction not 0).
+
+Pre-sums use E6M11, an internal 18-bit format.
+
+.. list-table:: E6M11 encoding
+   :header-rows: 1
+   :widths: 20 80
+
+   * - exponent field [16:11]
+     - meaning
+   * - 0
+     - zero, fraction 0, sign 0
+   * - 1 to 62
+     - (1.fraction) x 2^(field - 31), sign in bit [17]
+   * - 63
+     - infinity with sign (fraction 0) or NaN (fraction not 0). The canonical NaN has sign 0
+       and fraction 0x400.
+
+Pre-sums
+--------
+
+A pre-sum s = x + y of two FP16 values follows these rules. The feeder computes d-c as
+d + (-c).
+
+- A NaN input gives NaN. Infinities of opposite signs give NaN.
+- An infinity plus a finite value, or plus the same infinity, gives that infinity.
+- A finite sum is computed exactly and rounded to nearest-even to a 12-bit significand
+  (hidden bit and 11 fraction bits). Rounding up can carry into the next binade.
+- An exact zero sum is +0, also for -0 + -0 and x + (-x).
+
+Every finite FP16 value is a multiple of 2^-24 and at most 65504 in magnitude.
+A non-zero finite sum therefore lies between 2^-24 and 131008 = 2047 x 2^6 in magnitude.
+Its exponent lies between -24 and 16, so its field lies between 7 and 47.
+An E6M11 pre-sum can neither overflow nor become subnormal, and no E6M11 subnormal encoding
+exists.
+
+Products
+--------
+
+Each lane forms its three products exactly. One factor is FP16, the other is E6M11.
+
+- The FP16 factor has the 11-bit significand m16 (hidden bit and fraction, or 0 and
+  fraction for a subnormal) and the exponent e16 (field - 15, or -14 for a subnormal).
+- The E6M11 factor has the 12-bit significand m18 (1 and fraction) and the exponent
+  e18 (field - 31).
+- The product has the significand M = m16 x m18, below 2^23, and the exponent
+  ep = e16 + e18. Its value is M x 2^(ep - 21). Its sign is the exclusive or of the
+  factors' signs.
+- The exponents give ep from -38 (-14 and -24) to 31 (15 and 16).
+- A product with a zero factor is a zero product. It adds nothing and takes no part in
+  the maximum exponent.
+
+Maximum exponent
+----------------
+
+A reduction runs for W = K/4 cycles, marked by the flags first and last.
+
+- P is the largest ep among the cycle's finite non-zero products, all twelve of them.
+  If there are none, P is "none".
+- The running maximum is E = P on the first cycle and E = max(E, P) after. A "none" acts
+  as minus infinity. The RTL may encode "none" in any way that gives the same results.
+- E therefore depends only on product exponents and never on the accumulated value, so it
+  is a 7-bit running maximum.
+
+Truncation
+----------
+
+Every finite non-zero product becomes a term in units of 2^(E - 28).
+
+- The magnitude is T = floor(M x 2^(ep - E + 7)), truncated toward zero, and then takes the
+  product's sign. Since M is below 2^23 and ep is at most E, T is below 2^30.
+- The real half takes +k1 and -k3 of each lane. The imaginary half takes +k1 and +k2.
+- S_re and S_im are the exact sums of the cycle's eight terms for each half. Each is below
+  2^33 in magnitude.
+
+Accumulator
+-----------
+
+The real and imaginary accumulators are 41-bit two's complement.
+
+- On the first cycle, acc = S.
+- On later cycles, acc = floor(acc / 2^d) + S, with d = E - E(previous cycle).
+  The shift is arithmetic, toward minus infinity. A shift of 41 or more gives 0 or -1.
+- d is never negative, since E is a running maximum.
+
+The accumulator cannot overflow.
+A reduction has at most 64 cycles, each adding at most 8 terms below 2^30.
+More exactly, 512 terms of at most 2047 x 4095 x 2^7 < 2^30 units sum to at most
+2^39 - 512 units. Each of the at most 63 shifts toward minus infinity adds less than one
+unit of magnitude, so the accumulator stays below 2^39 in magnitude. That fits the 41-bit
+range of plus or minus 2^40 with a bit to spare.
+
+Specials
+--------
+
+Special products carry flags instead of values.
+
+- A NaN factor, or infinity times zero, gives a NaN product. Infinity times a non-zero
+  finite value, or times infinity, gives an infinity with the exclusive or of the signs.
+- A special product adds nothing to the sums and takes no part in the maximum exponent.
+- Each half keeps three flags over its reduction: nan, pos_inf and neg_inf. An infinity
+  sets the flag of the sign with which it enters the half, so an infinite k3 sets the
+  opposite flag in the real half.
+
+Infinities follow the three-multiply form, not the textbook product.
+For example a = +Inf with c = 1 and d = -1 makes d-c negative, so k1 is +Inf and k2 is
+-Inf, and the imaginary half is NaN.
+The reference model is the authority in such cases.
+
+Drain
+-----
+
+On the last cycle each half is drained and converted in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - condition
+     - FP32 result
+   * - nan, or both pos_inf and neg_inf
+     - 0x7FC00000
+   * - pos_inf
+     - 0x7F800000
+   * - neg_inf
+     - 0xFF800000
+   * - acc = 0
+     - 0x00000000 (+0)
+   * - otherwise
+     - acc x 2^(E - 28), rounded once to nearest-even
+
+No FP32 overflow or subnormal can arise, so no flush or saturation logic is built.
+E is at most 31 and the accumulator is below 2^39, so every result is below 2^42.
+A non-zero accumulator is at least one unit of 2^(E - 28), and E is at least -38 whenever
+the accumulator is non-zero, so no non-zero result lies below 2^-66.
+The smallest normal FP32 value is 2^-126.
+
+Data flow and job layout
+========================
+
+Job
+---
+
+A job computes C = A x B, with A of 8R rows by K columns and B of K rows by N columns, all
+complex.
+The job registers hold K, R, C and N, and the top copies them when START is performed.
+C is the number of B columns in one bank fill. W = K/4 is the number of SRAM words and of
+cycles per reduction.
+
+A job is legal when all of these hold:
+
+- K is a multiple of 4 from 4 to 256.
+- R, C and N are at least 1.
+- R x W is at most 256, so that a tile's rows fit its A buffer.
+- C x W is at most 256, so that a fill fits a B bank.
+
+C may exceed N. START with any other values is ignored, as the interface document states.
+
+Element and word layout
+-----------------------
+
+- An element is 32 bits, with the real FP16 half in [15:0] and the imaginary half in [31:16].
+- A 128-bit SRAM word holds elements 0 to 3, element e in [32e+31:32e]. Element e goes to
+  lane e.
+- A load beat carries two words. Beat n writes word 2n from ld_data[127:0] and word 2n+1
+  from ld_data[255:128].
+
+A buffers
+---------
+
+Tile t holds rows t, t+8, t+16 and so on of A.
+Row slot r (row 8r+t) occupies words r x W to r x W + W - 1 of the tile's A buffer, and its
+word w holds elements 4w to 4w+3 of that row.
+Unused words are never read.
+
+B fills
+-------
+
+The N columns of B are loaded as F = ceil(N / C) fills.
+
+- Fill f goes to bank f mod 2 and holds columns f x C to f x C + cols_f - 1, with
+  cols_f = min(C, N - f x C). Only the last fill can be shorter.
+- Local column j of a fill occupies bank words j x W to j x W + W - 1, and word w holds
+  elements 4w to 4w+3 of that column.
+- A fill has cols_f x W words and ceil(cols_f x W / 2) beats. When the word count is odd,
+  the last beat also writes the word after the fill, which is never read.
+
+Sequencing
+----------
+
+The sequencer takes the fills in order.
+For each column of a fill, it runs R reductions back to back, one per row slot, in all eight
+tiles at once.
+In every cycle of a reduction each tile reads one A word from its own SRAM and receives the
+same B word.
+A group is the eight reductions with the same row slot and column.
+Results leave in the order column, row slot, tile, so C[8r+t][j] follows C[8r+t-1][j].
+
+Throughput
+----------
+
+- For K of 64 or more and R of 2 or more, a new group starts every W cycles, with no bubble
+  between reductions or between fills. The array then does 8 x 4 = 32 complex MACs per cycle.
+- A result costs the result FIFO one write and one read on its single port, so a group of
+  eight results needs 16 port cycles. Below K = 64 groups therefore start 16 cycles apart,
+  and the rate is K/2 MACs per cycle.
+- The load port carries one word per cycle, so a fill of cols_f x W words loads in about
+  cols_f x W cycles while the previous fill computes for R x cols_f x W cycles. With R = 1
+  the two are equal, and a few cycles are lost at each fill.
+- B beats are accepted only from START, so the first fill loads while the array waits.
+  Loading A is only possible between jobs. Neither counts toward sustained throughput.
+
+Tile
+====
+
+The tile is logic only.
+Every input and output is registered at its pin, so the top owns nearly the whole cycle on
+the wires between them.
+
+.. list-table:: ctc_tile ports (all on clk)
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - port
+     - dir
+     - width
+     - use
+   * - clk
+     - in
+     - 1
+     - core clock, free-running
+   * - rst_n
+     - in
+     - 1
+     - synchronous, active low, synchronized at the top
+   * - gate_enable
+     - in
+     - 1
+     - opens the tile's root clock gate
+   * - a_data
+     - in
+     - 128
+     - A word, valid in the cycle in which b_valid is high at the pins
+   * - b_data
+     - in
+     - 208
+     - lane l in [52l+51:52l]: c (FP16) in [15:0], d-c (E6M11) in [33:16], c+d (E6M11)
+       in [51:34]
+   * - b_valid, b_first, b_last
+     - in
+     - 1 each
+     - operand valid and reduction boundaries
+   * - out_valid
+     - out
+     - 1
+     - one-cycle pulse for each reduction
+   * - out_data
+     - out
+     - 64
+     - real FP32 in [31:0], imaginary FP32 in [63:32]
+   * - scan_en
+     - in
+     - 1
+     - scan shift, forces the clock gate open
+   * - scan_in, scan_out
+     - in, out
+     - 8 each
+     - the tile's scan chains. scan_out is tied low in the RTL and driven once the flow
+       stitches the chains.
+
+- a_data is registered only when b_valid is high. Datapath registers qualified by a valid
+  have no reset. The valid flags do.
+- out_valid rises exactly ``CTC_TILE_LATENCY`` cycles after the cycle in which b_valid with
+  b_last was at the tile's pins. The constant lives in ``rtl/ctc_pkg.sv``.
+
+Tile pipeline
+-------------
+
+The stages below are indicative. The RTL sets the latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - 1
+     - input registers: A word (under b_valid), B broadcast, flags, gate enable and reset
+   * - 2
+     - A pre-sums a+b rounded to E6M11, decode of special values
+   * - 3
+     - twelve significand products with their exponents, and P
+   * - 4
+     - running maximum E, the products' shift amounts, and d = E - E(previous), saturated
+       and held in several copies for fan-out
+   * - 5
+     - alignment, truncation and sign of the twelve terms, two carry-save trees and a
+       carry-propagate adder giving S_re and S_im
+   * - 6
+     - the accumulate loop, acc = S on first, else floor(acc / 2^d) + S, for both halves
+   * - 7 on
+     - drain: on last, acc, E and the flags move to a drain register and are normalized,
+       rounded and checked for specials over two or three stages into the result register
+
+E and the special flags travel with their data through stages 5 and 6, so the drain never
+sees the next reduction's E.
+The only single-cycle loops are the 7-bit running maximum and the 41-bit shift and add,
+which is driven by a registered d.
+The compare result that steers both accumulators' shifters is the high-fanout select inside
+the loop, so we keep it in several registered copies.
+
+Tile clock gate
+---------------
+
+The tile gates its own clock at its root through ``ctc_clock_gate``.
+
+- gate_enable is registered on the free-running clock and ORed with the tile's reset, so
+  the gate is open through reset and every gated flop is reset.
+- scan_en forces the gate open.
+- The top raises gate_enable at least two cycles before a tile's first operands and holds
+  it until ``CTC_TILE_LATENCY`` + 2 cycles after its last valid, so out_valid has fallen
+  before the gate closes.
+
+Top
+===
+
+The top is built from these parts.
+
+- **Load port.** A two-entry skid buffer at the west edge, so that ld_ready comes from a
+  register. Each beat is split into two words.
+- **Buffer state.** Each B bank's state and beat count are kept at the head of the skid
+  buffer, where the decision to write, drop or hold a beat is made. A bank is full when its
+  last beat passes that check. The full flag reaches the sequencer through the same
+  register stages as the write data, so no bank is read before its last word is written.
+- **Write distribution.** The word, its address and the buffer select are registered at the
+  west edge and sent along the north and south margins, with one register stage next to each
+  SRAM group and a read/write mux beside each SRAM. A job's first A read waits until no A
+  write is left in this pipeline.
+- **Sequencer.** Job register copies, fill order, A and B read addresses, the flags, the tile
+  gate enables and a credit count. A group starts only when the result FIFO has room for
+  every result in flight and the result chains will be empty when it drains. Tiles never
+  stall inside a reduction.
+- **Feeder.** Reads the active B bank, forms d-c and c+d for four elements and broadcasts 208
+  bits with the flags from the centre column along the channel to both halves. The A read
+  address is delayed so that A and B reach every tile in the same cycle.
+- **Result path.** The eight tile results load in parallel into two four-slot shift chains,
+  one in the north margin for tiles 0 to 3 and one in the south margin for tiles 4 to 7.
+  They empty at the east end into the result FIFO, the 256x64 SRAM used as a ring. Each
+  result is written at its group's base address plus its tile number and the ring advances
+  by eight per group, so results leave in tile order. A small output register stage sits in
+  front of the result port.
+- **Register block.** The registers live in the clk domain. The cfg_clk side holds only the
+  port flops, the synchronizers and the reset indications described under clocks and resets.
+
+Top pipeline
+------------
+
+The cycle counts below are indicative. The RTL's constants set them.
+
+.. list-table:: Load path, one beat
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - cycle
+     - place
+     - work
+   * - 0
+     - west edge
+     - beat taken into the skid buffer
+   * - 1
+     - skid buffer head
+     - write, drop or hold decision, bank state and beat count updated
+   * - 2, 3
+     - west edge
+     - launch register sends word 2n, then word 2n+1, with address and select
+   * - 3, 4
+     - margin
+     - register stage next to the SRAM group
+   * - 4, 5
+     - SRAM
+     - write through the read/write mux, full flag to the sequencer with the last word
+
+.. list-table:: Compute path, one cycle of a reduction
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - cycle
+     - place
+     - work
+   * - 0
+     - sequencer
+     - B read address and flags
+   * - 1
+     - B bank
+     - read
+   * - 2
+     - feeder
+     - RAM output registered under valid
+   * - 3
+     - feeder
+     - d-c and c+d rounded to E6M11, broadcast register. A read address issued.
+   * - 4
+     - tile pins
+     - tile stage 1, with the A word straight from its SRAM
+   * - 4 + ``CTC_TILE_LATENCY``
+     - tile pins
+     - out_valid on the last cycle of the reduction
+
+.. list-table:: Result path
+   :header-rows: 1
+   :widths: 34 66
+
+   * - step
+     - work
+   * - chain load
+     - the eight results of a group load in parallel into the north and south chains
+   * - chain shift
+     - up to four shifts east per chain
+   * - FIFO write
+     - one result per port cycle, at base plus tile number
+   * - FIFO read
+     - one result per port cycle, in ring order
+   * - output stage
+     - registered res_valid and res_data, held while res_ready is low
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 8 50
+
+   * - use
+     - macro (size)
+     - count
+     - place
+   * - A buffers
+     - fakeram_256x128 (16.72 x 84 um)
+     - 8
+     - beside each tile, pins facing it
+   * - B banks
+     - fakeram_256x128
+     - 2
+     - centre column, with the feeder
+   * - result FIFO
+     - fakeram_256x64 (16.72 x 42 um)
+     - 1
+     - east end
+
+- Every SRAM sits behind ``ctc_sram_256x128`` or ``ctc_sram_256x64``.
+- A RAM's output is defined only in the cycle after a read, so every consumer registers it
+  under a valid.
+- SRAM contents are not reset. A rows that were never loaded give undefined results.
+- All signal pins of these macros are on one edge, on M4. Each input needs about 50 ps of
+  hold delay at every corner, so the strip on the pin side holds the mux and the hold buffers.
+
+Clocks and resets
+=================
+
+Clock domains
+-------------
+
+clk (1.176 ns) and cfg_clk (10 ns) are asynchronous.
+Only the register handshake and the reset indications cross between them, each through
+``ctc_sync``.
+Address, write data and read data are held stable across the crossing, so they need no
+synchronizer.
+
+Resets
+------
+
+rst_n resets the clk domain and cfg_rst_n the cfg_clk domain. Both are active low.
+
+- Each reset is synchronized into its own domain, and every flop resets synchronously,
+  since ASAP7's scan flops have no asynchronous reset. Datapath registers qualified by a
+  valid have no reset.
+- Each pin must stay low for at least 8 cycles of its own clock.
+- A domain enters reset at the second rising edge of its clock after its pin falls.
+  Transfers completed at those first two edges are discarded with the rest of the state.
+- The cfg_clk domain leaves reset at the second rising cfg_clk edge after cfg_rst_n rises.
+- ld_ready, res_valid and csr_ack are ANDed with their domain's synchronized reset at the
+  port, so no port completes a transfer while the logic behind it is in reset.
+
+Reset stretch
+-------------
+
+The shortest legal rst_n pulse lasts 8 clk cycles, 9.4 ns, which can fall between two
+cfg_clk edges.
+Without help the cfg side would never see such a reset, and a register access in flight
+would be acknowledged with stale data.
+We therefore stretch the clk domain's reset until the cfg side has seen it.
+
+- The clk domain's in-reset state is synchronized into cfg_clk, and the cfg side's echo of
+  it is synchronized back into clk.
+- The clk domain leaves reset at the later of the second clk edge after rst_n rises and the
+  edge at which the echo shows that the cfg side has seen this reset. An echo left over
+  from an earlier reset never releases a new one.
+- The cfg side sees the reset only while cfg_clk runs and cfg_rst_n is high. A clk-domain
+  reset therefore lasts until both hold. With both running, the echo returns at most about
+  three cfg_clk cycles and three clk cycles after the domain entered reset, so the stretch
+  lengthens only pulses shorter than about 35 ns.
+- cfg_rst_n needs no stretch in the other direction, since 8 cfg_clk cycles span 68 clk
+  cycles.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - rst_n alone
+     - Clears the job, the job registers, ERROR, the counters, the bank states, the result
+       FIFO and its output stage, the tiles, the clk side of the register handshake and the
+       write pipeline. SRAM contents stay. Beats taken before the reset may or may not have
+       been written. A register access pending at the reset is replayed as lost, as the
+       interface document specifies.
+   * - cfg_rst_n alone
+     - Returns the cfg side (port flops, synchronizers and handshake state) to idle, with
+       csr_ack low, and drops the request towards the clk domain. The job, the loads and
+       the results go on. After the reset the cfg side forwards a new request only when the
+       synchronized acknowledge is low.
+
+While the cfg side sees the clk domain in reset, it holds csr_ack low and forwards no
+request. After rst_n the clk side takes a request only once it has seen the forwarded
+request low, so that a request dropped during the reset is never taken as a new one.
+
+Scan
+====
+
+- Full scan, inserted by the flow's own script, since ASAP7's flops have no scan twin with
+  the same footprint.
+- No chain holds more than 500 flops, and every chain stays within one clock domain.
+- Each tile has eight chains on its own scan ports, which the top takes to its ports
+  scan_in and scan_out [8t+7:8t]. The tile chains hold at most 4,000 flops. We expect
+  about 2,200.
+- The top has seven clk chains on bits [70:64], at most 3,500 flops, and one cfg_clk chain
+  on bit 71. Our rough count of the top's clk flops is about 3,100, so the count from first
+  synthesis must be checked against the seven chains.
+- No chain ends on the first stage of a synchronizer.
+- Shift mode runs both clocks at 10 ns with scan_en high. scan_en forces every tile's clock
+  gate open.
+- ASAP7's scan flop has only an inverted output, so chains invert. The scan shift
+  simulation accounts for that.
+
+Floorplan
+=========
+
+The floorplan follows the data flow.
+B runs from the centre column along a horizontal channel to both halves, A comes from an
+SRAM beside each tile, the write bus runs along the north and south margins from the west
+edge, and results run east along the margins to the result FIFO.
+
+::
+
+   north margin: write bus, result chain of tiles 0 to 3, scan pins
+   [tile0 R0][A0 A1][tile1 MY] [B0] [tile2 R0][A2 A3][tile3 MY]
+   ====== channel, 12 um at most: B broadcast, flags, enables, clock ======  FIFO, res_ pins
+   [tile4 MX][A4 A5][tile5 R180] [B1] [tile6 MX][A6 A7][tile7 R180]
+   south margin: write bus, result chain of tiles 4 to 7, register block, csr_ pins
+   west edge: ld_ pins, skid buffer, write launch.  centre column: B0, B1, feeder
+
+Rows and tiles
+--------------
+
+- The 256x128 SRAM is 84 um tall, so each row is 84 um tall.
+- The tile is at most 84 um tall and near square, and starts at 58% utilization. The rest
+  leaves room for scan, the clock tree, hold buffers and repair.
+- At the planned 25,000 cells and about 0.12 um2 per cell, the tile needs about 3,000 um2
+  of cells, or 5,200 um2 at 58%, a square of about 72 um. The tile's final size comes from
+  first synthesis, as the square root of its cell area divided by 0.58. Above 84 um it
+  grows in width only.
+- A tile shorter than the row leaves a strip on its outer side, between the tile and the
+  margin, which is free for the top's own cells.
+- The tile's B, flag, enable, reset and clock pins are on its channel edge, its A pins on
+  the edge facing its SRAM, and its result and scan pins on its outer edge. The lower row
+  is mirrored, so all eight copies come from one abstract.
+- A0 stands in R0 with its pins facing tile 0, and A1 in MY facing tile 1. The lower row's
+  SRAMs are mirrored in the same way as its tiles.
+
+Channel and margins
+-------------------
+
+The channel is 12 um at most and carries only horizontal wiring.
+M4 has a 48 nm pitch and M6 a 64 nm pitch, so 12 um holds 250 M4 and 187 M6 tracks, 437 in
+all. After the kit's global-route adjustment of 25%, about 328 remain usable.
+
+- Each half of the channel carries the 208-bit broadcast, three flags, the four tiles' gate
+  enables and the reset, 216 nets and the clock trunk, about 66% of the usable tracks.
+- Each margin carries the write bus (128 data, 8 address, buffer select and valid, about
+  141 nets) and one result chain (65 nets), about 210 nets. At about 27 usable tracks per
+  um, that needs 7.7 um. We plan the margins at 16 um, which also holds the result chain
+  registers, the write stages and, in the south margin, the register block.
+
+Halos
+-----
+
+The kit's default halo of 10 um would fill the channel, so halos are set from these sizes.
+
+- On the pin side of each SRAM a 4 um strip holds its mux and about five hold buffers for
+  each of its 138 inputs.
+- On the other sides the halo is 1 um, so that repeaters can still be placed in the channel.
+
+Top outline
+-----------
+
+.. list-table:: Row width at the planned tile size
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - width (um)
+   * - west strip (``ld_`` pins, skid buffer, write launch)
+     - 10
+   * - four tiles of 72 um
+     - 288
+   * - five SRAMs of 16.72 um
+     - 83.6
+   * - SRAM pin strips, 5 x 4 um
+     - 20
+   * - SRAM halos on the other side, 5 x 1 um
+     - 5
+   * - feeder strip
+     - 8
+   * - east strip (result FIFO, output stage, ``res_`` pins)
+     - 25
+   * - total
+     - about 440
+
+The height is 16 + 84 + 12 + 84 + 16 = 212 um, so the core is about 440 x 212 um, close to
+2:1.
+The outline is fixed once the tile size is known from synthesis. Macros and pins are placed
+by script, by query, on the routing grid.
+
+Clock tree
+==========
+
+- The tile's clock enters its root gate, and the tile builds its own tree below it.
+- The top's tree is balanced at the registers, not at the tiles' clock pins. Each tile's
+  clock pin is tapped early by the tile's insertion delay at each corner, taken from its
+  abstract.
+- The SRAM clock pins hang on the register tree, not on a separate macro tree. Otherwise an
+  A SRAM clocked early would feed tile flops clocked late and miss hold on all 1,024 A data
+  pins.
+- The tile's abstracts are written from an SDC without set_driving_cell, one corner per
+  session, so that the views carry neither the 25 ps of the driving cell nor another
+  corner's clock-to-output.
+- The tile keeps 6 ps of hold margin of its own, since flat timing reads hold inside a block
+  4 to 6 ps worse than the block alone.
+- The flow's SDC leaves scan_en free, so that shift paths get hold repair. Only the sign-off
+  modes hold it by case analysis.
+- clk enters at the west edge at the channel's height, and its trunk runs along the channel.
+  cfg_clk enters at the south edge and clocks only the small cfg side.
+
+Power grid
+==========
+
+- The tile uses M1 to M6 for signals and supply: followpin rails on M1 and M2, straps on M5
+  and M6, and its supply pins on M6.
+- The top routes signals on M1 to M7 and carries its supply mesh on M8 and M9. Macro grids
+  join the mesh to each tile's M6 pins and to each SRAM's M4 pins.
+- The top is fed by bumps 16 um across on a 50 um pitch for each rail, about 36 per rail
+  over the planned core. They are modelled as feed points on every M9 strap under each bump,
+  and at least two straps of each rail lie under every bump.
+- The static IR budget of 3% per rail is shared as 0.8% in the tile and 2.2% at the top,
+  since the two drops add.
+- We assume 3 mW for each 256x128 SRAM and 2 mW for the 256x64 SRAM (estimates).
+- At about 2 W/mm2 the top's drop is estimated at 1.7%.
+
+Timing budgets
+==============
+
+The setup uncertainty is 35 ps and the hold uncertainty 8 ps.
+Port delays count from the mean clock arrival at the registers, and every minimum delay is 0.
+
+.. list-table:: Top ports
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - ports
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+     - left inside (ns)
+   * - ``ld_``
+     - clk
+     - 0.765
+     - 0.765
+     - 0.376
+   * - ``res_``
+     - clk
+     - 0.530
+     - 0.530
+     - 0.611
+   * - ``csr_``
+     - cfg_clk
+     - 5.0
+     - 5.0
+     - 4.965
+   * - ``scan_``
+     - 10 ns, shift mode
+     - 5.0
+     - 5.0
+     - 4.965
+
+The ``ld_``, ``res_`` and ``csr_`` budgets are fixed limits.
+The scan budget is our own choice, half the shift period.
+The time left inside is the period minus the delay and the setup uncertainty.
+It must cover one input buffer, the wire to the port register and its setup, or the port
+register's clock-to-output and the output buffer.
+The port registers therefore sit at their edges, and ld_ready and res_valid come straight
+from registers.
+
+Every tile input and output is registered at its pin, so the tile needs only its
+pin-to-register paths and gives the rest of the cycle to the top.
+
+.. list-table:: Tile ports
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ports
+     - input delay (ns)
+     - output delay (ns)
+     - left inside (ns)
+   * - all, on clk
+     - 0.940
+     - 0.940
+     - 0.201
+
+The 0.201 ns holds an input buffer, a short wire and the setup, or a clock-to-output and an
+output buffer.
+The top's side of each tile path gets 0.940 ns less its own launch or capture.
+The longest is the broadcast from the feeder to the far end of an outer tile, about 210 um.
+The A path starts with the SRAM's clock-to-output of 0.218 ns, 0.240 ns with the 10% derate
+on a typical-only view.
+
+Crossings between clk and cfg_clk are bounded by set_max_delay of 1.176 ns with
+-ignore_clock_latency and have their hold check removed. The held address and data are
+sampled at least two destination cycles after their request, so the bound is safe.
+
+Estimates
+=========
+
+All figures here are estimates. Measured counts will be recorded from first synthesis, and
+the planned sizes are then corrected here. The design is never padded or cut to meet them.
+
+.. list-table:: Cells
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level
+     - planned
+     - sign-off limit
+     - measured
+   * - ctc_tile
+     - 25,000
+     - 50,000
+     - from first synthesis
+   * - ctc_top, own cells
+     - 14,000
+     - 28,000
+     - from first synthesis
+   * - whole block
+     - 214,000
+     -
+     - from first synthesis
+
+.. list-table:: Area
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - planned
+   * - tile
+     - about 72 x 72 um (5,200 um2)
+   * - SRAMs
+     - 10 x 1,404 um2 and 702 um2, 14,750 um2 in all
+   * - top core
+     - about 440 x 212 um (0.093 mm2)
+
+.. list-table:: Power
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - estimate
+   * - SRAMs
+     - 32 mW (10 x 3 mW and 2 mW)
+   * - density
+     - about 2 W/mm2 where the tiles and SRAM pairs sit
+   * - whole block
+     - at most about 0.19 W over the planned core
+
+The sign-off power figure comes from the workload run's activity and replaces these.
+SLVT cells may make up at most 32% of the cells at each level. LVT is unrestricted.
+
+Verification
+============
+
+Reference model
+---------------
+
+The reference model in ``model/`` implements the arithmetic above bit for bit and the job
+layout of this document.
+``model/gen_cases.py`` writes the case files (``make cases``). They are committed with their
+generator.
+The netlists must match the model bit for bit, through the same bench.
+
+Case files
+----------
+
+``tests/cases/`` holds the cases that the project writes itself. The bench reads them with
+$readmemh only. For a case NAME:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - contents
+   * - NAME.job.hex
+     - 16 lines of 32-bit hex: K, R, C, N, F (fills), the total beats of all fills, the
+       number of results (8 x R x N), then nine lines of 0
+   * - NAME.a.hex
+     - 2048 lines of 128-bit hex. Line t x 256 + w is word w of tile t's A buffer, unused
+       words 0.
+   * - NAME.b.hex
+     - one 256-bit hex line for each beat of fills 0 to F-1 in order. Beat n of fill f goes
+       to buffer 8 + (f mod 2) with beat number n.
+   * - NAME.res.hex
+     - one 64-bit hex line for each result, in output order
+
+Bench runs
+----------
+
+The self-checking bench drives the top's ports and nothing inside it.
+Every run compares every result bit for bit and in order, waits for each job to end with
+BUSY and RESULTS low, and has a watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - content and checks
+   * - workload
+     - K = 256, R = 4, C = 4, N = 12, so three fills stream through the port during the job.
+       A is loaded before START, fills are sent as fast as ld_ready allows, res_ready stays
+       high. Prints FIGURE macs_per_cycle, whose goal is at least 31.9. Its activity gives the
+       power figure.
+   * - specials
+     - NaN, infinities of both signs, zeros of both signs, subnormals and the largest finite
+       values, opposite infinities in a pre-sum, infinity times a zero pre-sum, infinities of
+       both signs in one half, terms spread past the truncation limit
+   * - shapes
+     - random legal K, R, C and N with random data, including partial last fills, C larger
+       than N, and back-to-back reductions whose exponent rises
+   * - k4
+     - K = 4, one word per reduction, over many groups
+   * - k32
+     - K = 32
+   * - reset_clk
+     - rst_n alone in mid-job, with traffic held on every port across the reset edges, with
+       pulses of 8 clk cycles at random phases against cfg_clk and longer ones. A register
+       access in flight at each handshake phase. A beat and a register access in the first
+       cycle after the reset. Checks that no transfer completes in reset, that lost accesses
+       end as specified, that back-to-back reads afterwards return their own registers, and
+       that a new job is correct.
+   * - reset_cfg
+     - cfg_rst_n alone in mid-job, with a register access in flight at each handshake phase
+       and an access in the first cfg_clk cycle after. Checks that the job is unaffected and
+       that each access ends as specified.
+   * - backpressure
+     - res_ready low for longer than the FIFO takes to fill, and toggling at random, while
+       fills load. Checks that results are complete and in order and that ld_ready is held
+       once both banks are full.
+   * - bank_hazards
+     - one-beat banks back to back (K = 4, C = 2), a skipped beat, a partial last fill,
+       beats to a full or in-use bank, fills of both banks interleaved, beats outside the
+       job's fills. Checks the ERROR bits, the bank states and the results.
+   * - order
+     - A writes during a job, START right after the last A beat, START during a job, START
+       with illegal registers, unmapped buffers, results across jobs, and register reads
+       while the counters change
+
+The workload's figure is measured at the ports.
+With t_first and t_last the cycles in which the first result of the first group and of the
+last group leave on the result port, the figure is 8 x K x R x N / (t_last - t_first + W).
+This counts from the first to the last compute cycle, both included, because the result
+path's latency is the same for every group while res_ready is high.
+
+Checks outside the bench
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - check
+     - what it shows
+   * - gate simulation
+     - every bench run on the synthesized and final netlists from random starts
+   * - four-state reset simulation
+     - no control output (ld_ready, res_valid, csr_ack, each tile's out_valid) is unknown
+       after reset
+   * - scan shift simulation
+     - a pattern shifted through every chain comes out intact
+   * - flat timing
+     - setup and hold at SS and FF across the hierarchy, with both netlists and each
+       tile's parasitics
+   * - accumulate-loop report
+     - the worst loop slack of each of the eight tile instances at SS with OCV, from flat
+       timing. Every instance must meet setup.
+   * - floorplan check script
+     - utilization, halos, pin sides, macro orientation, channel width, chains and routing
+       layers of the placed design
+   * - global-route overflow
+     - congestion of the channel and margins at the top
+   * - sign-off
+     - function, timing in every mode, layout, power grid and IR at both levels
