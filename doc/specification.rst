@@ -549,9 +549,10 @@ We therefore stretch the clk domain's reset until the cfg side has seen it.
   edge at which the echo shows that the cfg side has seen this reset. An echo left over
   from an earlier reset never releases a new one.
 - The cfg side sees the reset only while cfg_clk runs and cfg_rst_n is high. A clk-domain
-  reset therefore lasts until both hold. With both running, the echo returns at most about
-  three cfg_clk cycles and three clk cycles after the domain entered reset, so the stretch
-  lengthens only pulses shorter than about 35 ns.
+  reset therefore lasts until both hold. With both running, the echo returns at most four
+  cfg_clk cycles and three clk cycles after the domain entered reset (three cfg_clk cycles
+  when no register access is in flight, one more while the cfg side drops a request it had
+  sent), so the stretch lengthens only pulses shorter than about 44 ns.
 - cfg_rst_n needs no stretch in the other direction, since 8 cfg_clk cycles span 68 clk
   cycles.
 
