@@ -20,3 +20,33 @@ sdc = ["constraints/ctc_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ctc_tile_shift.sdc"]
+
+# Port budgets of the tile. Every input and output is registered at its pin, so the top owns
+# most of the cycle; rst_n and scan_en are driven from registers beside the tile.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.353]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.94]
+output_ns = [0.0, 0.94]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

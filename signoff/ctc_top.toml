@@ -25,3 +25,32 @@ sdc = ["constraints/ctc_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ctc_top_shift.sdc"]
+
+# Scan ports: the shift clock is 10 ns, so in functional mode they carry no data and keep half the
+# cycle, with chain 71 on cfg_clk.
+[[timing.port]]
+name = "scan_in[71]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[71]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
