@@ -1,5 +1,8 @@
     // CASE LISTS
-    string shape_cases[] = '{"shape_k8", "shape_wide", "shape_k12", "shape_k12_c85", "shape_k100", "shape_k252"};
+    string shape_cases[] = '{"shape_k8", "single_fill", "shape_wide", "shape_k12", "shape_k12_c85", "shape_k100",
+                             "shape_k252"};
+    string extreme_cases[] = '{"special_rows", "special_columns", "presum_rows", "presum_columns", "large_sums",
+                               "remainders"};
 
     // WORKLOAD
     task automatic test_workload();
@@ -55,6 +58,13 @@
       ready_mode = READY_RANDOM;
       ready_percent = 60;
       run_case("specials", 1'b1);
+
+      // special lanes, pre-sum ties, accumulator range
+      foreach (extreme_cases[i]) begin
+        load_gap_percent = (i % 2 == 0) ? 0 : 30;
+        ready_mode = (i % 2 == 0) ? READY_HIGH : READY_RANDOM;
+        run_case(extreme_cases[i], i % 2 == 1);
+      end
     endtask
 
     // SHAPES
@@ -107,6 +117,16 @@
 
     task automatic test_k4();
       run_short("shape_k4");
+
+      // many groups through three fills, the result FIFO wrapping several times
+      load_gap_percent = 0;
+      ready_mode = READY_HIGH;
+      run_case("many_groups");
+      check_group_rate();
+      ready_mode = READY_BURST;
+      burst_on = 6;
+      burst_off = 10;
+      rerun_job();
     endtask
 
     task automatic test_k32();
@@ -781,6 +801,40 @@
       load_gap_percent = 10;
       ready_mode = READY_RANDOM;
       run_case("reset_traffic", 1'b1);
+
+      reset_busy_array();
+    endtask
+
+    // RESET OF A BUSY ARRAY
+    // rst_n falls while every tile is inside a reduction, a few cycles later in the group each round, so that
+    // finished reductions are still on their way through the tiles. None of them may leave on res_ after the
+    // reset, and the next job, which finds the A buffers as they were, must be exact.
+    task automatic reset_busy_array();
+      logic [31:0] errors_expected;
+      load_case("bank_hold");
+      push_a(1'b0);
+      wait_load_idle();
+      load_gap_percent = 0;
+      ready_mode = READY_HIGH;
+      for (int round = 0; round < 6; round++) begin
+        program_job();
+        expect_case_results();
+        start_job();
+        push_b();
+        while (expected_queue.size() > job_results - TILES * (2 + round))
+          @(posedge clk);
+        wait_clk(3 * round);
+        reset_clk_domain((8.0 + 4.0 * round) * clk_period_ns + 0.3);
+        check_first_beat_after_reset(errors_expected);
+        wait_clk(400);
+        check_reset_values(errors_expected, $sformatf("after rst_n in a busy array, round %0d", round));
+      end
+
+      program_job();
+      expect_case_results();
+      start_job();
+      push_b();
+      finish_job(32'h0);
     endtask
 
     // RESET OF THE CFG SIDE
