@@ -4,7 +4,8 @@ Design review
 
 This table was made from a review of the plan against the requirements, with two cases
 found in a second review of the plan. Each fix is part of the specification and the
-interface.
+interface. The last column names the bench runs and checks that cover each case, and says
+so where nothing covers it yet.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,8 @@ interface.
        with no job running, in about 90% of random starts across eight tiles.
      - serious
      - The tile's gate enable is ORed with its reset, so the gate is open through reset.
-     - gate simulation from random starts, four-state reset simulation
+     - signoff gatesim (three random starts and all ones). The four-state reset simulation
+       is not written yet.
    * - 5
      - With K = 4 and C = 2 a bank is one beat. The second fill of bank 0 passes the hold
        check at the port before the first fill's full flag, set at the SRAM five cycles
@@ -64,8 +66,9 @@ interface.
        12 um.
      - serious
      - The tile's result pins move to its outer edge and the result chains run in the
-       margins, leaving about 216 nets in the channel.
-     - top global-route overflow, floorplan check script
+       margins, leaving about 213 nets in the channel.
+     - floorplan check (tile pin edges, channel) and signoff routing at the top. The
+       channel's congestion is not measured until the top is routed.
    * - 7
      - The stock tree clocks the SRAMs early and the tile's flops late. A data, about 199 ps
        after the SRAM clock at the fast end, misses hold by about 44 ps on all 1,024 A pins,
@@ -74,7 +77,8 @@ interface.
      - The top's tree is balanced at the registers, each tile's clock pin is tapped early by
        its insertion delay, the SRAM clocks hang on the register tree, the abstracts are
        written without set_driving_cell, and the tile keeps 6 ps of hold margin.
-     - flat timing at SS and FF
+     - signoff slack at the top, with the tile's slow and fast views. Flat timing across
+       the hierarchy is not scripted yet.
    * - 8
      - At 2.1 W/mm2 beside the SRAM pairs, with bumps 50 um apart and one feed point each,
        the top's drop scales to about 3.6%, over the whole 3% budget. The plan gave no bump
@@ -88,7 +92,7 @@ interface.
      - The eastward chains deliver tiles 3, 2, 1, 0, so results leave out of order.
      - minor
      - Each result is written at its group's base address plus its tile number.
-     - order, and the order check of every run
+     - every run, which compares the results in order
    * - 10
      - A workload of two fills never refills a freed bank, and counting cycles with one end
        excluded reads 32.016.
@@ -112,7 +116,7 @@ interface.
      - minor
      - None in hardware. Sustained throughput is stated within a job, and a bank is freed
        after its last read rather than its last drain.
-     - none, a statement in the specification
+     - nothing. It is a statement in the specification.
    * - 14
      - Writing B beat 127 first marks the bank full with stale words.
      - minor
@@ -128,7 +132,7 @@ interface.
      - minor
      - The enable rises two cycles ahead of the operands and is held until
        CTC_TILE_LATENCY + 2 cycles after the tile's last valid.
-     - the job end of every run
+     - every run, whose last group of each job must arrive
    * - 17
      - A START that reaches the clk side three cycles after the last A beat makes the first A
        read collide with that beat's write.
@@ -140,13 +144,13 @@ interface.
        kit's default halo of 10 um fills the 12 um channel.
      - minor
      - The tile outline and the halos are derived from the SRAM height.
-     - floorplan check script
+     - floorplan check (tile height, macro halos)
    * - 19
      - With scan_en held at 1 in the flow, no clock passes the clock gate, and the tile's
        shift paths get no hold repair.
      - minor
      - The flow's SDC leaves scan_en free, and only the sign-off modes hold it.
-     - sign-off hold in shift mode at FF
+     - signoff slack in shift mode at the fast corner
    * - 20
      - B beats sent outside a running job's fills have no defined length. In a job with
        K = 256, C = 4 and N = 8, bank 0 empties while bank 1 is in use, and the first
@@ -166,3 +170,12 @@ interface.
      - The clk domain's reset is stretched until the cfg side has seen it, and an access
        that the reset interrupted is replayed as lost.
      - reset_clk
+   * - 22
+     - Fills of the two banks may interleave. When fill 1 is loaded before fill 0 and the
+       loader then sends the first beat of fill 3, that beat is held while bank 1 holds fill 1.
+       It blocks the rest of fill 0, which the job needs before it can free bank 1, so the
+       port and the job hang until rst_n.
+     - minor
+     - A stated loader rule in the interface: every beat of fills 0 to f-2 is sent before
+       the first beat of fill f.
+     - nothing. No test sends beats against the rule.

@@ -25,13 +25,13 @@ Ports
      - in
      - 1
      -
-     - west
+     - north
      - core clock, 1.176 ns
    * - rst_n
      - in
      - 1
      - none
-     - west
+     - north
      - reset of the clk domain, active low, at least 8 clk cycles
    * - cfg_clk
      - in

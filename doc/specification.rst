@@ -267,8 +267,9 @@ Tile
 ====
 
 The tile is logic only.
-Every input and output is registered at its pin, so the top owns nearly the whole cycle on
-the wires between them.
+Every input and output but rst_n and scan_en is registered at its pin, so the top owns
+nearly the whole cycle on the wires between them. The top drives rst_n from a register
+beside the tile.
 
 .. list-table:: ctc_tile ports (all on clk)
    :header-rows: 1
@@ -324,12 +325,12 @@ the wires between them.
 - a_data is registered only when b_valid is high. Datapath registers qualified by a valid
   have no reset. The valid flags do.
 - out_valid rises exactly ``CTC_TILE_LATENCY`` cycles after the cycle in which b_valid with
-  b_last was at the tile's pins. The constant lives in ``rtl/ctc_pkg.sv``.
+  b_last was at the tile's pins. The constant lives in ``rtl/ctc_pkg.sv`` and is 10.
 
 Tile pipeline
 -------------
 
-The stages below are indicative. The RTL sets the latency.
+The tile has ten stages, so ``CTC_TILE_LATENCY`` is 10.
 
 .. list-table::
    :header-rows: 1
@@ -338,29 +339,34 @@ The stages below are indicative. The RTL sets the latency.
    * - stage
      - work
    * - 1
-     - input registers: A word (under b_valid), B broadcast, flags, gate enable and reset
+     - pin registers: A word (under b_valid), B broadcast and flags
    * - 2
-     - A pre-sums a+b rounded to E6M11, decode of special values
+     - pre-sums a+b rounded to E6M11, with the operands held beside them
    * - 3
-     - twelve significand products with their exponents, and P
+     - decode of the three factor pairs of each lane, and their special flags
    * - 4
-     - running maximum E, the products' shift amounts, and d = E - E(previous), saturated
-       and held in several copies for fan-out
+     - twelve significand products with their exponents, and the cycle maximum P
    * - 5
-     - alignment, truncation and sign of the twelve terms, two carry-save trees and a
-       carry-propagate adder giving S_re and S_im
+     - running maximum E, the shift of each product, and the loop shift d = E - E(previous)
    * - 6
+     - alignment, truncation and sign of the twelve terms, and two carry-save trees for each
+       half
+   * - 7
+     - final 34-bit adds giving S_re and S_im. d and keep (low on first) are registered in two
+       copies for each half.
+   * - 8
      - the accumulate loop, acc = S on first, else floor(acc / 2^d) + S, for both halves
-   * - 7 on
-     - drain: on last, acc, E and the flags move to a drain register and are normalized,
-       rounded and checked for specials over two or three stages into the result register
+   * - 9
+     - drain stage 1: absolute value, zero test and leading-zero count, captured on last
+   * - 10
+     - drain stage 2: normalization, rounding and specials into out_data
 
-E and the special flags travel with their data through stages 5 and 6, so the drain never
+E and the special flags travel with their data through stages 6 to 8, so the drain never
 sees the next reduction's E.
 The only single-cycle loops are the 7-bit running maximum and the 41-bit shift and add,
 which is driven by a registered d.
-The compare result that steers both accumulators' shifters is the high-fanout select inside
-the loop, so we keep it in several registered copies.
+The shift select of each accumulator is the high-fanout net inside the loop, so each copy of
+d and keep drives either the lower 21 or the upper 20 bits of its accumulator's shifter.
 
 Tile clock gate
 ---------------
@@ -408,56 +414,60 @@ The top is built from these parts.
 Top pipeline
 ------------
 
-The cycle counts below are indicative. The RTL's constants set them.
+In the load and compute tables, each count is the clk edge, from the first, at which a
+step's registers load.
+A beat passes three register stages between the ``ld_`` pins and its SRAM.
 
 .. list-table:: Load path, one beat
    :header-rows: 1
    :widths: 12 22 66
 
-   * - cycle
+   * - edge
      - place
      - work
    * - 0
      - west edge
      - beat taken into the skid buffer
-   * - 1
-     - skid buffer head
-     - write, drop or hold decision, bank state and beat count updated
-   * - 2, 3
+   * - 1, 2
      - west edge
-     - launch register sends word 2n, then word 2n+1, with address and select
-   * - 3, 4
+     - write, drop or hold decision at the skid buffer's head, with the bank state and beat
+       count updated at edge 1. The launch register takes word 2n, then word 2n+1, with
+       address and select.
+   * - 2, 3
      - margin
-     - register stage next to the SRAM group
-   * - 4, 5
+     - register stage beside the SRAM pair or B bank, which passes a bank's full flag to the
+       sequencer with the fill's last word
+   * - 3, 4
      - SRAM
-     - write through the read/write mux, full flag to the sequencer with the last word
+     - write through the read/write mux
 
 .. list-table:: Compute path, one cycle of a reduction
    :header-rows: 1
    :widths: 12 22 66
 
-   * - cycle
+   * - edge
      - place
      - work
    * - 0
      - sequencer
-     - B read address and flags
+     - issue: B read address, bank and flags
    * - 1
      - B bank
-     - read
+     - read. The sequencer delays the A read address by one stage.
    * - 2
      - feeder
-     - RAM output registered under valid
+     - RAM output registered under valid. The stage beside each A SRAM pair registers the A
+       read address.
    * - 3
      - feeder
-     - d-c and c+d rounded to E6M11, broadcast register. A read address issued.
+     - d-c and c+d rounded to E6M11 into the broadcast register, so the operands are at the
+       tile pins three cycles after issue. The A SRAMs read.
    * - 4
-     - tile pins
+     - tile
      - tile stage 1, with the A word straight from its SRAM
-   * - 4 + ``CTC_TILE_LATENCY``
-     - tile pins
-     - out_valid on the last cycle of the reduction
+   * - 3 + ``CTC_TILE_LATENCY``
+     - tile
+     - out_valid and out_data for an issue on the last word of a reduction
 
 .. list-table:: Result path
    :header-rows: 1
@@ -466,15 +476,17 @@ The cycle counts below are indicative. The RTL's constants set them.
    * - step
      - work
    * - chain load
-     - the eight results of a group load in parallel into the north and south chains
+     - the eight results of a group load in parallel into the north and south chains, at
+       the edge after out_valid
    * - chain shift
-     - up to four shifts east per chain
+     - up to four shifts east per chain, the north chain first
    * - FIFO write
-     - one result per port cycle, at base plus tile number
+     - one result per port cycle, at base plus tile number. Writes take the port first.
    * - FIFO read
-     - one result per port cycle, in ring order
+     - one result per free port cycle, in ring order, while the output stage has room
    * - output stage
-     - registered res_valid and res_data, held while res_ready is low
+     - a result reaches ``res_`` two edges after its FIFO read when nothing waits ahead of it,
+       and is held while res_ready is low. Two more results can queue behind it.
 
 Memories
 ========
@@ -505,7 +517,7 @@ Memories
   under a valid.
 - SRAM contents are not reset. A rows that were never loaded give undefined results.
 - All signal pins of these macros are on one edge, on M4. Each input needs about 50 ps of
-  hold delay at every corner, so the strip on the pin side holds the mux and the hold buffers.
+  hold delay at every corner, so the gap on the pin side holds the mux and the hold buffers.
 
 Clocks and resets
 =================
@@ -588,11 +600,10 @@ Scan
   the same footprint.
 - No chain holds more than 500 flops, and every chain stays within one clock domain.
 - Each tile has eight chains on its own scan ports, which the top takes to its ports
-  scan_in and scan_out [8t+7:8t]. The tile chains hold at most 4,000 flops. We expect
-  about 2,200.
-- The top has seven clk chains on bits [70:64], at most 3,500 flops, and one cfg_clk chain
-  on bit 71. Our rough count of the top's clk flops is about 3,100, so the count from first
-  synthesis must be checked against the seven chains.
+  scan_in and scan_out [8t+7:8t]. The tile has 2,434 flops after synthesis, about 305 for
+  each chain.
+- The top has seven clk chains on bits [70:64] and one cfg_clk chain on bit 71. Of its 3,263
+  flops after synthesis, 3,189 are on clk, about 456 for each clk chain, and 74 on cfg_clk.
 - No chain ends on the first stage of a synchronizer.
 - Shift mode runs both clocks at 10 ns with scan_en high. scan_en forces every tile's clock
   gate open.
@@ -609,9 +620,9 @@ edge, and results run east along the margins to the result FIFO.
 
 ::
 
-   north margin: write bus, result chain of tiles 0 to 3, scan pins
+   north margin: write bus, result chain of tiles 0 to 3, scan, clk, rst_n and scan_en pins
    [tile0 R0][A0 A1][tile1 MY] [B0] [tile2 R0][A2 A3][tile3 MY]
-   ====== channel, 12 um at most: B broadcast, flags, enables, clock ======  FIFO, res_ pins
+   ====== channel, 11.88 um: B broadcast, flags, enable, reset, clock ======  FIFO, res_ pins
    [tile4 MX][A4 A5][tile5 R180] [B1] [tile6 MX][A6 A7][tile7 R180]
    south margin: write bus, result chain of tiles 4 to 7, register block, csr_ pins
    west edge: ld_ pins, skid buffer, write launch.  centre column: B0, B1, feeder
@@ -622,79 +633,96 @@ Rows and tiles
 - The 256x128 SRAM is 84 um tall, so each row is 84 um tall.
 - The tile is at most 84 um tall and near square, and starts at 58% utilization. The rest
   leaves room for scan, the clock tree, hold buffers and repair.
-- At the planned 25,000 cells and about 0.12 um2 per cell, the tile needs about 3,000 um2
-  of cells, or 5,200 um2 at 58%, a square of about 72 um. The tile's final size comes from
-  first synthesis, as the square root of its cell area divided by 0.58. Above 84 um it
-  grows in width only.
-- A tile shorter than the row leaves a strip on its outer side, between the tile and the
-  margin, which is free for the top's own cells.
+- The flow sizes the tile from its netlist's cell area, with the scan flops in and the
+  buffers that ABC left removed. The 3,377 um2 of cells need 5,822 um2 of core at 58%, a
+  square of 76.3 um. With a margin of one row (0.27 um) on each side, and each side set to
+  half a track pitch over a whole number of pitches, the tile is 76.776 x 76.968 um with 283
+  rows. Above 84 um it would grow in width only.
+- The tile leaves a strip of 7.0 um on its outer side, between the tile and the margin,
+  which is free for the top's own cells.
 - The tile's B, flag, enable, reset and clock pins are on its channel edge, its A pins on
-  the edge facing its SRAM, and its result and scan pins on its outer edge. The lower row
-  is mirrored, so all eight copies come from one abstract.
+  the edge facing its SRAM, level with the SRAM's read data pins, and its result pins on its
+  outer edge. Its scan pins and scan_en are on its west edge, which faces the west margin,
+  the B banks or the FIFO, depending on the tile's column and orientation. The lower row is
+  mirrored, so all eight copies come from one abstract.
 - A0 stands in R0 with its pins facing tile 0, and A1 in MY facing tile 1. The lower row's
   SRAMs are mirrored in the same way as its tiles.
 
 Channel and margins
 -------------------
 
-The channel is 12 um at most and carries only horizontal wiring.
-M4 has a 48 nm pitch and M6 a 64 nm pitch, so 12 um holds 250 M4 and 187 M6 tracks, 437 in
-all. After the kit's global-route adjustment of 25%, about 328 remain usable.
+The channel is 11.88 um wide, within the limit of 12 um, and carries only horizontal
+wiring.
+M4 has a 48 nm pitch and M6 a 64 nm pitch, so the channel holds 247 M4 and 185 M6 tracks,
+432 in all. After the kit's global-route adjustment of 25%, about 324 remain usable.
 
-- Each half of the channel carries the 208-bit broadcast, three flags, the four tiles' gate
-  enables and the reset, 216 nets and the clock trunk, about 66% of the usable tracks.
+- Each half of the channel carries the 208-bit broadcast, three flags, the gate enable and
+  the reset, which are registered again beside each tile. These 213 nets take about 66% of
+  the usable tracks.
 - Each margin carries the write bus (128 data, 8 address, buffer select and valid, about
   141 nets) and one result chain (65 nets), about 210 nets. At about 27 usable tracks per
-  um, that needs 7.7 um. We plan the margins at 16 um, which also holds the result chain
-  registers, the write stages and, in the south margin, the register block.
+  um, that needs 7.7 um. The outline leaves margins of 26.7 um, which also hold the result
+  chain registers, the write stages and, in the south margin, the register block.
 
 Halos
 -----
 
-The kit's default halo of 10 um would fill the channel, so halos are set from these sizes.
-
-- On the pin side of each SRAM a 4 um strip holds its mux and about five hold buffers for
-  each of its 138 inputs.
-- On the other sides the halo is 1 um, so that repeaters can still be placed in the channel.
+The kit's default halo of 10 um would fill the channel.
+The rows are cut only 0.5 um beside each macro and 0.54 um (two rows) above and below it,
+so that cells and repeaters can still be placed in the channel and in the gaps between
+macros.
+The room that the macro pins need is left as gaps in the row, listed under "Top outline".
+The gap between an A SRAM and its tile holds the SRAM's read/write mux and about five hold
+buffers for each of its 138 inputs.
 
 Top outline
 -----------
 
-.. list-table:: Row width at the planned tile size
+.. list-table:: Row width, west to east
    :header-rows: 1
    :widths: 70 30
 
    * - item
      - width (um)
-   * - west strip (``ld_`` pins, skid buffer, write launch)
-     - 10
-   * - four tiles of 72 um
-     - 288
-   * - five SRAMs of 16.72 um
+   * - west margin (``ld_`` pins, skid buffer, write launch)
+     - 10.8
+   * - four tiles of 76.776 um
+     - 307.104
+   * - four A SRAMs and a B bank, 16.72 um each
      - 83.6
-   * - SRAM pin strips, 5 x 4 um
-     - 20
-   * - SRAM halos on the other side, 5 x 1 um
-     - 5
-   * - feeder strip
-     - 8
-   * - east strip (result FIFO, output stage, ``res_`` pins)
-     - 25
+   * - gaps between the A pins of each tile and its SRAM's pins, 4 x 5.94 um
+     - 23.76
+   * - gap from tile 1 to the B bank's pins (feeder, bank muxes)
+     - 11.88
+   * - gap behind the B bank to tile 2 (17 scan wires)
+     - 2.16
+   * - gap from tile 3 to the FIFO's pins (end of the result chains, FIFO port)
+     - 5.94
+   * - result FIFO
+     - 16.72
+   * - east margin (``res_`` pins)
+     - 4.32
+   * - each position rounded up to the 48 nm track pitch
+     - 0.324
    * - total
-     - about 440
+     - 466.608
 
-The height is 16 + 84 + 12 + 84 + 16 = 212 um, so the core is about 440 x 212 um, close to
-2:1.
-The outline is fixed once the tile size is known from synthesis. Macros and pins are placed
-by script, by query, on the routing grid.
+The die is twice as wide as it is tall, so its height is 233.328 um.
+That holds two rows of 84 um, the 11.88 um channel, and margins of 26.688 um north and
+26.76 um south.
+The upper row stands on the channel at a whole track pitch and the lower row hangs from it
+at half a pitch, which keeps the pins of every macro, mirrored or not, on the M4 tracks.
+The result FIFO is centred on the channel, and the core keeps a margin of 0.27 um inside the
+die for the edge pins.
+The flow derives the outline from the tile's and the SRAMs' abstracts, and places macros and
+pins by script, by query, on the routing grid.
 
 Clock tree
 ==========
 
 - The tile's clock enters its root gate, and the tile builds its own tree below it.
 - The top's tree is balanced at the registers, not at the tiles' clock pins. Each tile's
-  clock pin is tapped early by the tile's insertion delay at each corner, taken from its
-  abstract.
+  clock pin is tapped early by the tile's insertion delay, taken from its slow view.
 - The SRAM clock pins hang on the register tree, not on a separate macro tree. Otherwise an
   A SRAM clocked early would feed tile flops clocked late and miss hold on all 1,024 A data
   pins.
@@ -705,8 +733,8 @@ Clock tree
   4 to 6 ps worse than the block alone.
 - The flow's SDC leaves scan_en free, so that shift paths get hold repair. Only the sign-off
   modes hold it by case analysis.
-- clk enters at the west edge at the channel's height, and its trunk runs along the channel.
-  cfg_clk enters at the south edge and clocks only the small cfg side.
+- clk, rst_n and scan_en enter at the north edge above the centre column, where the top's
+  tree starts. cfg_clk enters at the south edge and clocks only the small cfg side.
 
 Power grid
 ==========
@@ -715,8 +743,8 @@ Power grid
   and M6, and its supply pins on M6.
 - The top routes signals on M1 to M7 and carries its supply mesh on M8 and M9. Macro grids
   join the mesh to each tile's M6 pins and to each SRAM's M4 pins.
-- The top is fed by bumps 16 um across on a 50 um pitch for each rail, about 36 per rail
-  over the planned core. They are modelled as feed points on every M9 strap under each bump,
+- The top is fed by bumps 16 um across on a 50 um pitch for each rail, about 43 per rail
+  over the die. They are modelled as feed points on every M9 strap under each bump,
   and at least two straps of each rail lie under every bump.
 - The static IR budget of 3% per rail is shared as 0.8% in the tile and 2.2% at the top,
   since the two drops add.
@@ -755,20 +783,22 @@ Port delays count from the mean clock arrival at the registers, and every minimu
      - 4.965
    * - ``scan_``
      - 10 ns, shift mode
-     - 5.0
-     - 5.0
-     - 4.965
+     - 8.0
+     - 8.0
+     - 1.965
 
 The ``ld_``, ``res_`` and ``csr_`` budgets are fixed limits.
-The scan budget is our own choice, half the shift period.
+The scan budgets are our own choice.
+In functional mode the scan ports carry no data and keep half the cycle, 0.588 ns on clk
+and 5.0 ns for chain 71 on cfg_clk.
 The time left inside is the period minus the delay and the setup uncertainty.
 It must cover one input buffer, the wire to the port register and its setup, or the port
 register's clock-to-output and the output buffer.
 The port registers therefore sit at their edges, and ld_ready and res_valid come straight
 from registers.
 
-Every tile input and output is registered at its pin, so the tile needs only its
-pin-to-register paths and gives the rest of the cycle to the top.
+Every tile input and output but rst_n and scan_en is registered at its pin, so the tile
+needs only its pin-to-register paths and gives the rest of the cycle to the top.
 
 .. list-table:: Tile ports
    :header-rows: 1
@@ -778,15 +808,27 @@ pin-to-register paths and gives the rest of the cycle to the top.
      - input delay (ns)
      - output delay (ns)
      - left inside (ns)
-   * - all, on clk
+   * - rst_n
+     - 0.353
+     -
+     - 0.788
+   * - scan_en
+     - 0.588
+     -
+     - 0.553
+   * - all others, on clk
      - 0.940
      - 0.940
      - 0.201
 
 The 0.201 ns holds an input buffer, a short wire and the setup, or a clock-to-output and an
 output buffer.
-The top's side of each tile path gets 0.940 ns less its own launch or capture.
-The longest is the broadcast from the feeder to the far end of an outer tile, about 210 um.
+rst_n resets the flops directly and also opens the root clock gate, whose enable is timed
+against the tile's clock pin, ahead of the registers by the tile's insertion delay. Its
+register beside the tile needs little of the cycle outside.
+scan_en changes only between shift and capture, so the top gets half the cycle to spread it.
+The top's side of each other tile path gets 0.940 ns less its own launch or capture.
+The longest is the broadcast from the feeder to the far end of an outer tile, about 225 um.
 The A path starts with the SRAM's clock-to-output of 0.218 ns, 0.240 ns with the 10% derate
 on a typical-only view.
 
@@ -797,42 +839,53 @@ sampled at least two destination cycles after their request, so the bound is saf
 Estimates
 =========
 
-All figures here are estimates. Measured counts will be recorded from first synthesis, and
-the planned sizes are then corrected here. The design is never padded or cut to meet them.
+The measured sizes come from the first synthesis of each level and the tile's first
+placement, in this project's ORFS runs. The design is never padded or cut to meet a size.
 
 .. list-table:: Cells
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 18 24 18 18
 
    * - level
-     - planned
+     - first estimate
+     - after synthesis
+     - sign-off plan
      - sign-off limit
-     - measured
    * - ctc_tile
      - 25,000
+     - 27,455 (2,434 flops)
      - 50,000
-     - from first synthesis
+     - 75,000
    * - ctc_top, own cells
      - 14,000
+     - 19,865 (3,263 flops)
      - 28,000
-     - from first synthesis
+     - 42,000
    * - whole block
      - 214,000
+     - about 239,500
      -
-     - from first synthesis
+     -
+
+The sign-off plan is the count in the specification's limits, and sign-off allows 1.5 times
+it.
+The tile has 26,431 cells once placed, since the buffers that ABC left are removed before
+its outline is sized.
+The top's own logic is 42% over the first estimate. The eight B pre-sum circuits of the
+feeder take about 4,900 of its cells.
 
 .. list-table:: Area
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - planned
+     - size
    * - tile
-     - about 72 x 72 um (5,200 um2)
+     - 76.8 x 77.0 um (5,909 um2), 3,377 um2 of cells, 58.5% utilization once placed
    * - SRAMs
      - 10 x 1,404 um2 and 702 um2, 14,750 um2 in all
-   * - top core
-     - about 440 x 212 um (0.093 mm2)
+   * - top die
+     - 466.6 x 233.3 um (0.109 mm2)
 
 .. list-table:: Power
    :header-rows: 1
@@ -845,7 +898,7 @@ the planned sizes are then corrected here. The design is never padded or cut to 
    * - density
      - about 2 W/mm2 where the tiles and SRAM pairs sit
    * - whole block
-     - at most about 0.19 W over the planned core
+     - at most about 0.22 W over the die
 
 The sign-off power figure comes from the workload run's activity and replaces these.
 SLVT cells may make up at most 32% of the cells at each level. LVT is unrestricted.
@@ -882,16 +935,166 @@ $readmemh only. For a case NAME:
        words 0.
    * - NAME.b.hex
      - one 256-bit hex line for each beat of fills 0 to F-1 in order. Beat n of fill f goes
-       to buffer 8 + (f mod 2) with beat number n.
+       to buffer 8 + (f mod 2) with beat number n. The unread upper half of the last beat of
+       a fill with an odd word count holds the pad word 0x7e017e01 repeated, an FP16 NaN in
+       every half, so that a read past the fill shows as NaN.
    * - NAME.res.hex
      - one 64-bit hex line for each result, in output order
+
+Random data in a case is drawn for each row and column. Most hold moderate values (exponents
+-4 to 4), some hold values over the whole FP16 range, and some hold 30% zeros of both signs.
+
+.. list-table:: Cases
+   :header-rows: 1
+   :widths: 17 15 5 43 20
+
+   * - case
+     - K, R, C, N
+     - F
+     - content
+     - runs
+   * - workload
+     - 256, 4, 4, 12
+     - 3
+     - moderate values only
+     - workload
+   * - specials
+     - 16, 2, 3, 11
+     - 4
+     - zeros of both signs, quiet and signalling NaNs, infinities in each operand, opposite
+       infinities in each pre-sum, infinity times zero, subnormals, the largest finite
+       values, exact cancellation, rounding ties and a remainder below one unit
+     - specials
+   * - special_rows
+     - 4, 5, 4, 8
+     - 2
+     - each of ten special A pairs alone in one lane, each pair in every lane and all four
+       lanes in every tile, against finite B pairs of every sign and with zero factors
+     - specials
+   * - special_columns
+     - 4, 1, 12, 36
+     - 3
+     - the same with nine of the special pairs in B and finite A pairs
+     - specials
+   * - presum_rows
+     - 4, 25, 1, 1
+     - 1
+     - a+b at and beside rounding ties, for every distance between the operands and every
+       position of the smaller one's lowest set bit, each pair in every lane, and subnormal
+       pairs
+     - specials
+   * - presum_columns
+     - 4, 1, 25, 50
+     - 2
+     - the same for d-c and c+d
+     - specials
+   * - large_sums
+     - 256, 1, 2, 4
+     - 2
+     - products of one sign in each half, accumulators up to 2^38.8 units
+     - specials
+   * - remainders
+     - 4, 1, 8, 16
+     - 2
+     - two lanes cancel exactly and set E, and the others add one product each, 2j and
+       2j + 1 binades lower in column j, so the accumulators' leading bits fall on the bits
+       from 29 down to a few units
+     - specials
+   * - one_beat_banks
+     - 4, 1, 1, 8
+     - 8
+     - one-beat fills back to back
+     - bank_hazards
+   * - partial_bank
+     - 64, 2, 3, 7
+     - 3
+     - a partial last fill
+     - bank_hazards
+   * - shape_k4
+     - 4, 3, 2, 5
+     - 3
+     - random data
+     - k4
+   * - many_groups
+     - 4, 8, 10, 24
+     - 3
+     - 192 groups, the result FIFO wrapping several times
+     - k4
+   * - shape_k8
+     - 8, 2, 1, 5
+     - 5
+     - back-to-back short reductions
+     - shapes
+   * - single_fill
+     - 8, 2, 50, 9
+     - 1
+     - C > N, one partial fill
+     - shapes
+   * - shape_k32
+     - 32, 4, 8, 10
+     - 2
+     - random data
+     - k32
+   * - shape_wide
+     - 48, 2, 4, 6
+     - 2
+     - values over the whole FP16 range only
+     - shapes
+   * - shape_k12
+     - 12, 85, 1, 2
+     - 2
+     - 85 row slots, fills of three words
+     - shapes
+   * - shape_k12_c85
+     - 12, 1, 85, 87
+     - 2
+     - a fill of 255 words
+     - shapes
+   * - shape_k100
+     - 100, 10, 10, 11
+     - 2
+     - random data
+     - shapes
+   * - shape_k252
+     - 252, 4, 4, 5
+     - 2
+     - random data
+     - shapes
+   * - small
+     - 16, 2, 2, 5
+     - 3
+     - random data
+     - order
+   * - backpressure
+     - 64, 2, 4, 28
+     - 7
+     - 448 results, more than the result FIFO holds
+     - backpressure, bank_hazards, order
+   * - bank_hold
+     - 64, 4, 4, 12
+     - 3
+     - fills of 32 beats
+     - bank_hazards, reset_clk
+   * - reset_traffic
+     - 32, 2, 2, 8
+     - 4
+     - random data
+     - reset_clk, reset_cfg
 
 Bench runs
 ----------
 
 The self-checking bench drives the top's ports and nothing inside it.
-Every run compares every result bit for bit and in order, waits for each job to end with
-BUSY and RESULTS low, and has a watchdog.
+Every run compares every result bit for bit and in order, and has a watchdog.
+After each job it checks that STATUS is 0, that ERROR holds exactly the expected bits, that
+CYCLES lies between the least possible count and the job's span, and that RESULTS and BEATS
+equal the bench's own counts.
+Throughout a run it checks that ld_ready and res_valid are low while the clk domain is in
+reset, that res_data holds while res_valid waits, that no result appears with none due, and
+that csr_ack follows csr_req within 8 cfg_clk cycles away from a reset, with csr_rdata
+steady while csr_ack is high.
+Steady traffic means no gaps between beats and res_ready high. Random traffic means gaps
+between beats and res_ready high at random, with the A beats shuffled when A is loaded.
 
 .. list-table::
    :header-rows: 1
@@ -900,44 +1103,67 @@ BUSY and RESULTS low, and has a watchdog.
    * - run
      - content and checks
    * - workload
-     - K = 256, R = 4, C = 4, N = 12, so three fills stream through the port during the job.
-       A is loaded before START, fills are sent as fast as ld_ready allows, res_ready stays
-       high. Prints FIGURE macs_per_cycle, whose goal is at least 31.9. Its activity gives the
-       power figure.
+     - The workload case with steady traffic, A loaded before START. Checks that res_ready
+       never falls. Prints the spacing of the groups and FIGURE macs_per_cycle, whose goal is
+       at least 31.9. Its activity gives the power figure.
    * - specials
-     - NaN, infinities of both signs, zeros of both signs, subnormals and the largest finite
-       values, opposite infinities in a pre-sum, infinity times a zero pre-sum, infinities of
-       both signs in one half, terms spread past the truncation limit
+     - specials with steady and then random traffic, then special_rows, special_columns,
+       presum_rows, presum_columns, large_sums and remainders, alternating steady and random
+       traffic
    * - shapes
-     - random legal K, R, C and N with random data, including partial last fills, C larger
-       than N, and back-to-back reductions whose exponent rises
+     - shape_k8, single_fill, shape_wide, shape_k12, shape_k12_c85, shape_k100 and
+       shape_k252, alternating steady and random traffic. A steady run checks that groups
+       start W cycles apart, or 16 below K = 64, to within two cycles, unless R = 1 and
+       K >= 64. Each case then runs again with the other traffic and its columns regrouped
+       into fills of a random C, larger than N for every third case where a bank allows it.
    * - k4
-     - K = 4, one word per reduction, over many groups
+     - shape_k4 with steady traffic and the group rate check, again with random traffic,
+       and again with res_ready in bursts of 8 cycles on and 8 off. Then many_groups with the
+       rate check, and again with res_ready 6 cycles on and 10 off.
    * - k32
-     - K = 32
+     - shape_k32 in the same three ways as shape_k4
    * - reset_clk
-     - rst_n alone in mid-job, with traffic held on every port across the reset edges, with
-       pulses of 8 clk cycles at random phases against cfg_clk and longer ones. A register
-       access in flight at each handshake phase. A beat and a register access in the first
-       cycle after the reset. Checks that no transfer completes in reset, that lost accesses
-       end as specified, that back-to-back reads afterwards return their own registers, and
-       that a new job is correct.
+     - rst_n alone while the reset_traffic job runs, with a register access in each phase:
+       a write requested (lost), a read acknowledged, a read released, a write raised while
+       the cfg side sees the reset (performed on the reset values) and the shortest pulse of
+       8 clk cycles behind a read (lost). Then 16 shortest pulses at fixed and random delays
+       behind a read, each completed or lost. The beat on offer at the load port is held
+       across every reset and must be taken in the first cycle out of reset, within the
+       stretch bound, and some episodes raise a register access in the first cfg_clk cycle
+       after. Every register is checked for its reset value after each reset.
+       reset_traffic then runs again. Last, six rst_n pulses fall while every tile is inside
+       a reduction of bank_hold, a few cycles later in the group each time. No stray result
+       may appear, and the next job must be exact.
    * - reset_cfg
-     - cfg_rst_n alone in mid-job, with a register access in flight at each handshake phase
-       and an access in the first cfg_clk cycle after. Checks that the job is unaffected and
-       that each access ends as specified.
+     - cfg_rst_n alone while the reset_traffic job runs, with a read requested (performed
+       again, results flowing during the reset), a write requested or acknowledged (its
+       value stays), a read acknowledged (performed again), a read released followed by a
+       read in the first cfg_clk cycle after the reset, eight reads at random phases, and
+       START requested across the reset twice (exactly one job runs each time). Checks
+       afterwards that the job registers, ERROR, RESULTS and BEATS are unchanged.
    * - backpressure
-     - res_ready low for longer than the FIFO takes to fill, and toggling at random, while
-       fills load. Checks that results are complete and in order and that ld_ready is held
-       once both banks are full.
+     - The backpressure case with res_ready low from START, so the result FIFO fills and
+       then both banks. Checks that a B beat is then held with ld_ready low and no beat
+       taken for 3,000 cycles, with STATUS showing BUSY, RESULTS and both banks full or in
+       use, and the RESULTS register at 0. res_ready then goes random, in bursts, low and
+       high, and every result must arrive in order.
    * - bank_hazards
-     - one-beat banks back to back (K = 4, C = 2), a skipped beat, a partial last fill,
-       beats to a full or in-use bank, fills of both banks interleaved, beats outside the
-       job's fills. Checks the ERROR bits, the bank states and the results.
+     - Unmapped and B beats with no job (UNMAPPED, B_OUTSIDE). one_beat_banks, and
+       partial_bank with shuffled A. bank_hold with beat 127 before beat 0 (B_ORDER, bank 0
+       loading), a beat ahead of its turn and a repeated beat (B_ORDER), a beat for a bank in
+       use held while the other bank is full (checked in STATUS), and beats for both banks
+       after their last fills (B_OUTSIDE). partial_bank as a single fill with C > N, with a
+       beat for bank 1 and one past the fill (B_OUTSIDE). backpressure with the fills of both
+       banks interleaved at random, every beat of fill f sent before any of fill f + 2.
    * - order
-     - A writes during a job, START right after the last A beat, START during a job, START
-       with illegal registers, unmapped buffers, results across jobs, and register reads
-       while the counters change
+     - Reset values, writes to read-only registers, the job register fields and unmapped
+       register addresses. small, then again with START, A beats to every tile and an
+       unmapped beat during the job (START_BUSY, A_BUSY, UNMAPPED), and again to show the A
+       buffers unchanged. 16 STARTs with illegal registers (CONFIG, nothing else changes),
+       sticky ERROR bits cleared one at a time, four STARTs requested right after the last
+       A beat at different phases (the first word read was loaded poisoned before), job
+       registers written during a job, a finished job's results waiting in the FIFO while
+       the next job runs, and counters read while they change in the backpressure case.
 
 The workload's figure is measured at the ports.
 With t_first and t_last the cycles in which the first result of the first group and of the
