@@ -21,12 +21,21 @@ sdc = ["constraints/ctc_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/ctc_tile_shift.sdc"]
 
-# Port budgets of the tile. Every input and output is registered at its pin, so the top owns
-# most of the cycle; rst_n and scan_en are driven from registers beside the tile.
+# Port budgets of the tile. Every data input and output is registered at its pin, so the top
+# owns most of the cycle. The 25 ps minimum input delay is the top's shortest wire from a
+# register beside the tile.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.353]
+input_ns = [0.025, 0.353]
+driver = "BUFx4_ASAP7_75t_L"
+
+# b_valid also enables the clock gate of the A pin register, which sits ahead of the
+# registers by the tile's insertion delay.
+[[timing.port]]
+name = "b_valid"
+modes = ["func"]
+input_ns = [0.025, 0.823]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
@@ -38,7 +47,7 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.94]
+input_ns = [0.025, 0.94]
 output_ns = [0.0, 0.94]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4

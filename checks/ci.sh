@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+mkdir -p "$LOGS"
+PYTHON=${PYTHON:-python3}
+
+passed=0
+failed=0
+failures=""
+
+# $1 name, rest the command; the log goes to build/ci/NAME.log
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    echo pass > "$LOGS/$name.result"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
+    echo fail > "$LOGS/$name.result"
+  fi
+}
+
+cases_unchanged() {
+  make --no-print-directory cases PYTHON="$PYTHON" && git diff --exit-code --stat -- tests/cases \
+    && test -z "$(git status --porcelain -- tests/cases)"
+}
+
+# FUNCTION
+# The bench, coverage and mutants of each level run beside the tile's flow.
+function_checks() {
+  step model-test make --no-print-directory model-test PYTHON="$PYTHON"
+  step cases-unchanged cases_unchanged
+  step signoff-top-function signoff run signoff/ctc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_top_function
+  step signoff-tile-function signoff run signoff/ctc_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/so_tile_function
+}
+
+# FLOW
+flow_checks() {
+  step tile-place make --no-print-directory ci-tile
+  step signoff-tile-early signoff run signoff/ctc_tile.toml --early build/ctc_tile/results/asap7/ctc_tile/base/3_place.odb -j 4 --out build/ci/so_tile_early
+  step check-floorplan-tile make --no-print-directory check-floorplan-tile
+  step check-floorplan-fails-tile make --no-print-directory check-floorplan-fails-tile
+  step top-synth make --no-print-directory top-synth
+  step signoff-top-early signoff run signoff/ctc_top.toml --early build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v -j 4 --out build/ci/so_top_early
+}
+
+rm -f "$LOGS"/*.result
+function_checks > "$LOGS/function.out" 2>&1 &
+function_pid=$!
+flow_checks > "$LOGS/flow.out" 2>&1 &
+flow_pid=$!
+wait $function_pid $flow_pid
+cat "$LOGS/function.out" "$LOGS/flow.out"
+
+for result in "$LOGS"/*.result; do
+  if [ "$(cat "$result")" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+expected=12
+if [ $((passed + failed)) -ne $expected ]; then
+  echo "only $((passed + failed)) of $expected steps reported a result"
+  failed=$((failed + expected - passed - failed))
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
