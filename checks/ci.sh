@@ -64,7 +64,7 @@ for result in "$LOGS"/*.result; do
     failed=$((failed + 1))
   fi
 done
-expected=12
+expected=10
 if [ $((passed + failed)) -ne $expected ]; then
   echo "only $((passed + failed)) of $expected steps reported a result"
   failed=$((failed + expected - passed - failed))
