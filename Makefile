@@ -11,3 +11,14 @@ include checks/checks.mk
 
 ci:
 	PYTHON=$(PYTHON) checks/ci.sh
+
+# PICTURES
+# doc/images/*.png are drawn from the layout databases by doc/images/draw.tcl.
+picture = QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(1) PICTURE_PNG=build/$(notdir $(2)).full.png \
+  openroad -no_splash -threads 2 -exit doc/images/draw.tcl > build/$(notdir $(2)).log 2>&1 \
+  && convert build/$(notdir $(2)).full.png -resize $(3) -colors 64 PNG8:$(2)
+
+.PHONY: pictures
+pictures:
+	$(call picture,build/ctc_tile/results/asap7/ctc_tile/base/6_final.odb,doc/images/ctc_tile.png,400x400)
+	$(call picture,build/ctc_top/results/asap7/ctc_top/base/3_place.odb,doc/images/ctc_top_placed.png,900x)

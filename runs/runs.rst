@@ -1,0 +1,79 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is the flow's own report at SS with 5% OCV
+and 35 ps setup uncertainty, with placement parasitics before routing and the flow's
+estimate after it. None of these figures is sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 10 10 10 8 22
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - tile-synth-1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 27,455 cells, 3,377 um2
+   * - tile-place-1
+     - placement
+     - +25.2
+     - 0
+     - -2.8 (ideal clock)
+     -
+     -
+     - 26,431 cells, 3,460 um2, 58.5%
+   * - tile-route-1
+     - GDS
+     - +17.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,662 um2, 63%
+   * - tile-place-2
+     - placement
+     - +36.3
+     - 0
+     - -0.1 (ideal clock)
+     -
+     -
+     - 26,422 cells, 3,460 um2
+   * - top-synth-1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 19,865 cells
+   * - top-place-1
+     - placement
+     - -170.8
+     - -141,713
+     - -15.2 (ideal clock)
+     -
+     -
+     - 21,768 cells, 3,035 um2
+   * - top-cts-1
+     - clock tree
+     - -47.8
+     -
+     - -33.0
+     -
+     -
+     -
+
+Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
+(top-synth-1 to top-cts-1).

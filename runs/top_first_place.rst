@@ -1,0 +1,59 @@
+========================
+Top: first placement
+========================
+
+top-synth-1
+===========
+
+The top's own logic, with the tiles and SRAMs as black boxes, gave 19,865 cells with 3,263
+flops and 31 clock gates, against a first estimate of 14,000.
+The eight B pre-sum circuits of the feeder take about 4,900 of them.
+The specification's estimate was corrected from this run.
+
+top-place-1
+===========
+
+Placed on the designed floorplan (466.6 x 233.3 um, two rows of four tiles with the lower
+row mirrored, A SRAMs facing their tiles, B banks in the centre column, FIFO east, an
+11.88 um channel), against views of the tile written from an earlier tile run.
+
+::
+
+   Cells 21768, area 3035.4 um2, SLVT 0.0%, scan flops 3263, clock gates 31
+   Outline 466.608 x 233.328 um
+   worst slack max -170.79
+   tns max -141713.33
+
+Every failing path ended on a scan-enable pin:
+
+::
+
+   u_load_port.entry_data[0][110]_reg/SE (SDFHx1_ASAP7_75t_L) 1072.72 1243.51 -170.79 (VIOLATED)
+   csr_rdata[29]_reg/SE (SDFHx1_ASAP7_75t_L) 1111.07 1213.69 -102.63 (VIOLATED)
+
+The flow's constraints leave scan_en free so that shift paths get hold repair, and they gave
+scan_en 588 ps of input delay. One net then has to reach 3,263 scan-enable pins across the
+die in the rest of the cycle.
+scan_en changes only between shift and capture, well ahead of any edge, so the pin now
+takes none of the cycle in the flow's constraints. Sign-off's modes hold it by case
+analysis and are not affected.
+
+top-cts-1
+=========
+
+The same floorplan after that change, with the tile's views from tile-route-1, through the
+clock tree.
+
+::
+
+   u_load_port.ready_reg/D (SDFHx1_ASAP7_75t_L) 1544.65 1592.40  -47.75 (VIOLATED)
+   u_load_port.count[1]_reg/D (SDFHx1_ASAP7_75t_L) 1533.51 1572.06  -38.55 (VIOLATED)
+   bank_write_address[4]_reg/SI (SDFHx1_ASAP7_75t_L)  367.54  334.55  -32.99 (VIOLATED)
+
+The remaining setup misses are the load port's ready and occupancy registers, whose next
+state depends on the hold decision at the head of the skid buffer. They are within the
+trial's bound of -59 ps. Hold misses on scan inputs are left to hold repair after the tree.
+
+These runs were made in a separate build folder with the committed flow scripts and
+constraints, and with the tile's views pointed at that folder.
+Not run: the top through routing, and any sign-off check of its layout.
