@@ -50,6 +50,14 @@ estimate after it. None of these figures is sign-off's.
      -
      -
      - 26,422 cells, 3,460 um2
+   * - tile-route-2
+     - GDS, abstract
+     - +17.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 3,674 um2, 63%
    * - top-synth-1
      - synthesis
      -

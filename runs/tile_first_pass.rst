@@ -63,4 +63,21 @@ gate of the A pin register). A fresh clone with an empty HOME placed it identica
    worst slack max 36.32
    worst slack min -0.07
 
+tile-route-2
+============
+
+tile-place-2 carried through the tree and routing with a hold margin of 12 ps, to GDS,
+and the abstract written for the top: the LEF and one Liberty view per corner, each in a
+session with that corner alone and from constraints without driving cells.
+
+::
+
+   worst slack max 17.45
+   setup violation count 0
+   hold violation count 0
+   Design area 3674 um^2 63% utilization.
+
+The worst hold slack is now +7.6 ps, above the 6 ps that flat timing at the top needs.
+The router left no violation.
+
 Not run or not checked: sign-off's timing with extracted parasitics, antennas, DRC and LVS.

@@ -55,7 +55,7 @@ export SCAN_CHAIN_MAX_FLOPS = 500
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
-# The tile keeps 6 ps of hold margin for flat timing at the top, and 4 ps more for detailed routing.
-export HOLD_SLACK_MARGIN = 10
+# The tile keeps 6 ps of hold margin for flat timing at the top, and 6 ps more for detailed routing.
+export HOLD_SLACK_MARGIN = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRIPTS)/post_cts.tcl

@@ -1,7 +1,7 @@
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(PROJECT_DIR)/flow/ctc_top
 SCRIPTS := $(PROJECT_DIR)/flow/scripts
-TILE_VIEWS := $(PROJECT_DIR)/build/ctc_tile/results/asap7/ctc_tile/base
+export TILE_VIEWS := $(PROJECT_DIR)/build/ctc_tile/results/asap7/ctc_tile/base
 
 export DESIGN_NAME = ctc_top
 export DESIGN_NICKNAME = ctc_top
@@ -68,7 +68,5 @@ export SCAN_LAST_EXCLUDE = *_sync.meta_reg
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
-export HOLD_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
-export TILE_VIEWS
