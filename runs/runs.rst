@@ -83,5 +83,14 @@ estimate after it. None of these figures is sign-off's.
      -
      -
 
+   * - top-place-2
+     - placement
+     - -69.5
+     - -225.6
+     - -25.8 (ideal clock)
+     -
+     -
+     - 21,769 cells, 3,030 um2
+
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
-(top-synth-1 to top-cts-1).
+(top-synth-1 to top-place-2).

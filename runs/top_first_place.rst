@@ -54,6 +54,40 @@ The remaining setup misses are the load port's ready and occupancy registers, wh
 state depends on the hold decision at the head of the skid buffer. They are within the
 trial's bound of -59 ps. Hold misses on scan inputs are left to hold repair after the tree.
 
-These runs were made in a separate build folder with the committed flow scripts and
-constraints, and with the tile's views pointed at that folder.
-Not run: the top through routing, and any sign-off check of its layout.
+top-place-1 and top-cts-1 were made in a separate build folder with the committed flow
+scripts and constraints, and with the tile's views pointed at that folder.
+
+top-place-2
+===========
+
+The top placed in the project's own build against the abstract of tile-route-2
+(``make top-place``). The floorplan check passes all 26 of its items on this database.
+
+::
+
+   Cells 21769, area 3030.4 um2, SLVT 0.0%, scan flops 3263, clock gates 31
+   Outline 466.608 x 233.328 um
+   worst slack max -69.46
+   tns max -225.61
+
+   u_load_port.ready_reg/D (SDFHx1_ASAP7_75t_L) 1117.78 1187.24  -69.46 (VIOLATED)
+   u_load_port.count[1]_reg/D (SDFHx1_ASAP7_75t_L) 1108.14 1155.97  -47.83 (VIOLATED)
+   ld_ready (output)                     376.00  415.47  -39.47 (VIOLATED)
+   res_valid (output)                    611.00  648.25  -37.25 (VIOLATED)
+   u_load_port.count[0]_reg/D (SDFHx1_ASAP7_75t_L) 1113.08 1144.67  -31.60 (VIOLATED)
+
+Five endpoints fail, all at the load and result ports, and the worst is 10 ps beyond the
+trial's bound of -59 ps, so this target is missed.
+Two causes are seen in the paths:
+
+- ready_reg and count take the hold decision made at the head of the skid buffer, which
+  reads the bank state and the job's fill counts in the same cycle.
+- ld_ready and res_valid are ANDed at the port with the clk domain's reset, a combinational
+  OR of three flops that also drives about 2,500 synchronous resets, so the AND waits on a
+  buffered high-fanout net.
+
+The fix belongs in the RTL: decide the hold one stage earlier at the skid buffer's second
+entry, and give the port gates their own copy of the in-reset state beside the port. It is
+not made yet.
+Not run: the top through the clock tree and routing in this build, and any sign-off check
+of its layout.

@@ -7,29 +7,28 @@ The array sustains 32 complex MACs per cycle within a job for K of 64 or more.
 
 ![ctc_top, placed](doc/images/ctc_top_placed.png)
 
-The top above is 466.6 x 233.3 um as placed in run `top-place-1`: two rows of four tiles, the lower row mirrored, each A SRAM beside its tile, the B banks in the centre column and the result FIFO at the east end.
-The routed tile (76.8 x 77.0 um, M1 to M6, run `tile-route-1`) is in doc/images/ctc_tile.png. Both pictures are drawn by doc/images/draw.tcl (`make pictures`).
+The top above is 466.6 x 233.3 um as placed in run `top-place-2`: two rows of four tiles, the lower row mirrored, each A SRAM beside its tile, the B banks in the centre column and the result FIFO at the east end.
+The routed tile (76.8 x 77.0 um, M1 to M6, run `tile-route-2`) is in doc/images/ctc_tile.png. Both pictures are drawn by doc/images/draw.tcl (`make pictures`).
 
 ## Status
 
-This is a trial netlist: both levels are synthesized at full size, the testbench passes at both levels, the tile is placed and routed, and the top is placed on its designed floorplan.
+This is a trial netlist: both levels are synthesized at full size, the testbench passes at both levels, the tile is placed and routed, and the top is placed on its designed floorplan against the tile's abstract.
 It is **not signed off**. No full `signoff run` has been made yet, so the layout, decks, timing with extracted parasitics, power, IR drop, gate simulation and equivalence checks are all open.
-Each figure names the run (runs/runs.rst) or check that made it. Bench, mutant, coverage and CI figures come from commit 9af2e35; the flow runs are described in runs/.
+Each figure names the run (runs/runs.rst) or check that made it. Bench, mutant, coverage and CI figures come from commit 9af2e35, the flow runs from the commits that follow it up to this one; runs/ describes each.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | tile placed +36 ps, routed +17 ps; top placed -171 ps on scan-enable paths, -48 ps after the tree once those were fixed (flow's own figures, not sign-off) | tile-place-2, tile-route-1, top-place-1, top-cts-1 |
+| core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | tile placed +36 ps, routed +17.5 ps; top placed -69 ps on five load and result port endpoints (flow's own figures, not sign-off) | tile-place-2, tile-route-2, top-place-2 |
 | throughput | >= 31.9 complex MACs per cycle | 32.000 | bench run `test=workload` |
 | tile cells | 50,000 planned, at most 75,000 | 27,455 after synthesis, 26,422 placed | tile-synth-1, tile-place-2 |
 | top's own cells | 28,000 planned, at most 42,000 | 19,865 after synthesis | top-synth-1 |
 | tile outline | near square, at most 84 um tall, 58% start | 76.776 x 76.968 um, 58.5% at the floorplan | `make check-floorplan-tile` |
-| top outline | about 2:1 | 466.6 x 233.3 um (2.00) | top-place-1 |
-| channel between tile rows | at most 12 um | 11.88 um | flow/ctc_top/layout.tcl |
-| SLVT share | at most 32% of cells | 0.0% placed at both levels | tile-place-2, top-place-1 |
+| top outline | about 2:1 | 466.6 x 233.3 um (2.00), channel 11.88 um, all 26 floorplan checks pass | top-place-2, `make check-floorplan-top` |
+| SLVT share | at most 32% of cells | 0.0% placed at both levels | tile-place-2, top-place-2 |
 | scan chains | at most 500 flops | tile 8 chains, longest 305 | `make check-floorplan-tile` |
 | mutants caught | 85% of 30, 70% of 20 control | tile 28/30 and 18/20, top 27/30 and 19/20 | `signoff run --only mutants` |
 | coverage | 90% lines and branches | tile 100%/100%, top 99.1%/98.5% | `signoff run --only coverage` |
-| hold, IR drop, DRC, LVS, power | see the limits | not measured by sign-off; the routed tile has no router violation and +5.8 ps hold in the flow's report | open |
+| hold, IR drop, DRC, LVS, power | see the limits | not measured by sign-off; the routed tile has no router violation and +7.6 ps hold in the flow's report | open |
 
 ## Closed and open
 
@@ -40,7 +39,7 @@ Closed:
 - The tile's flow through routing; `signoff run --early` passes at both levels.
 
 Open:
-- The top's placement in the project's own build folder against the routed tile's abstract (runs/top_first_place.rst was made in a separate folder), its load-port setup misses (-48 ps after the tree) and hold repair.
+- The top's placed setup: five endpoints at the load and result ports miss by up to 69 ps, beyond the trial's bound of -59 ps. The cause and the RTL fix are in runs/top_first_place.rst.
 - The full sign-off run at both levels: layout, decks, timing with extracted parasitics in both modes and every corner, power and IR drop, gate simulation, equivalence.
 - The project's own scripts for flat timing across the hierarchy, the per-instance loop report, the scan shift simulation and the four-state reset simulation.
 - Known weaknesses: the loader rule in the interface (fills 0 to f-2 sent before fill f) has no test; some mutants survive because no port shows them (see runs/).
