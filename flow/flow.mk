@@ -160,12 +160,19 @@ top-cts: $(TOP_STAMPS)/cts.done
 top-route: $(TOP_STAMPS)/route.done
 top: $(TOP_STAMPS)/final.done
 
-# CI: the tile through placement, then its constraints in every mode, placement, macros and supplies
-TILE_CHECK = $(call flow_orfs,ctc_tile,run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl CHECK_STAGE=3_place \
-  RUN_LOG_NAME_STEM=ci_$(1) CHECK_MODE=$(1) CHECK_SDC=$(CURDIR)/constraints/ctc_tile_$(2).sdc)
+# CHECKS
+# A placed level's constraints in every mode, and its placement, macros and supplies: $(call flow_check,LEVEL,MODE,SDC)
+flow_check = $(call flow_orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl CHECK_STAGE=3_place \
+  RUN_LOG_NAME_STEM=check_$(2) CHECK_MODE=$(2) CHECK_SDC=$(CURDIR)/constraints/$(1)_$(3).sdc)
 
-.PHONY: ci-tile
+# CI runs the tile, the main partition, through placement.
+.PHONY: ci-tile top-check
 ci-tile: tile-place
-	$(call TILE_CHECK,flow,func)
-	$(call TILE_CHECK,func,func)
-	$(call TILE_CHECK,shift,shift)
+	$(call flow_check,ctc_tile,flow,func)
+	$(call flow_check,ctc_tile,func,func)
+	$(call flow_check,ctc_tile,shift,shift)
+
+top-check: top-place
+	$(call flow_check,ctc_top,flow,func)
+	$(call flow_check,ctc_top,func,func)
+	$(call flow_check,ctc_top,shift,shift)

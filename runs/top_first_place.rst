@@ -80,14 +80,26 @@ Five endpoints fail, all at the load and result ports, and the worst is 10 ps be
 trial's bound of -59 ps, so this target is missed.
 Two causes are seen in the paths:
 
-- ready_reg and count take the hold decision made at the head of the skid buffer, which
-  reads the bank state and the job's fill counts in the same cycle.
+- ready_reg and count take ld_valid straight from the pin. After the 765 ps input budget,
+  the pin buffers and the occupancy update (two XNORs and an OR5) need 422 ps where 376 ps
+  remain:
+
+  ::
+
+     765.0  765.0 v input external delay
+      48.5  814.6 v input302/Y (BUFx2_ASAP7_75t_L)
+      69.8  884.4 v place9572/Y (BUFx6f_ASAP7_75t_L)
+      ...
+      23.1 1187.2 v _34519_/Y (OA21x2_ASAP7_75t_L)
+           1187.2 v u_load_port.ready_reg/D
+
 - ld_ready and res_valid are ANDed at the port with the clk domain's reset, a combinational
   OR of three flops that also drives about 2,500 synchronous resets, so the AND waits on a
   buffered high-fanout net.
 
-The fix belongs in the RTL: decide the hold one stage earlier at the skid buffer's second
-entry, and give the port gates their own copy of the in-reset state beside the port. It is
-not made yet.
+The fix belongs in the RTL: register ld_valid, ld_addr and ld_data at the pins with no
+logic in front, and let the skid buffer give ready for two beats of room, so that the beat
+held in the pin registers always has a place; and give the port gates their own copy of
+the in-reset state beside the port. It is not made yet.
 Not run: the top through the clock tree and routing in this build, and any sign-off check
 of its layout.

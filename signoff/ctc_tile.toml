@@ -2,9 +2,9 @@ include = "signoff/ctc_tile.limits.toml"
 design = "designs/ctc_tile.json"
 
 [files]
-synth = "build/ctc_tile/synth/ctc_tile.v"
-odb = "build/ctc_tile/final/ctc_tile.odb"
-gds = "build/ctc_tile/final/ctc_tile.gds"
+synth = "build/ctc_tile/results/asap7/ctc_tile/base/1_2_yosys.v"
+odb = "build/ctc_tile/results/asap7/ctc_tile/base/6_final.odb"
+gds = "build/ctc_tile/results/asap7/ctc_tile/base/6_final.gds"
 
 # The top's bench tests the tile where it stands, so the top's SRAMs need their models here.
 [[macro]]

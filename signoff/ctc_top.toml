@@ -2,9 +2,9 @@ include = "signoff/ctc_top.limits.toml"
 design = "designs/ctc_top.json"
 
 [files]
-synth = "build/ctc_top/synth/ctc_top.v"
-odb = "build/ctc_top/final/ctc_top.odb"
-gds = "build/ctc_top/final/ctc_top.gds"
+synth = "build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v"
+odb = "build/ctc_top/results/asap7/ctc_top/base/6_final.odb"
+gds = "build/ctc_top/results/asap7/ctc_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -14,9 +14,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "ctc_tile"
-lef = "build/ctc_tile/abstract/ctc_tile.lef"
-gds = "build/ctc_tile/final/ctc_tile.gds"
-lib = { slow = "build/ctc_tile/abstract/ctc_tile_ss.lib", typical = "build/ctc_tile/abstract/ctc_tile_tt.lib", fast = "build/ctc_tile/abstract/ctc_tile_ff.lib" }
+lef = "build/ctc_tile/results/asap7/ctc_tile/base/ctc_tile.lef"
+gds = "build/ctc_tile/results/asap7/ctc_tile/base/6_final.gds"
+lib = { slow = "build/ctc_tile/results/asap7/ctc_tile/base/ctc_tile_slow.lib", typical = "build/ctc_tile/results/asap7/ctc_tile/base/ctc_tile_typical.lib", fast = "build/ctc_tile/results/asap7/ctc_tile/base/ctc_tile_fast.lib" }
 
 [[mode]]
 name = "func"

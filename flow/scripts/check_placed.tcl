@@ -25,9 +25,6 @@ proc result {name problems} {
 if {$::env(CHECK_MODE) ne "flow"} {
   unset -nocomplain ::env(SCAN_ENABLE_FREE)
 }
-if {[info exists ::env(CHECK_CLOCK_TREE_BUILT)]} {
-  set ::clock_tree_built 1
-}
 sta::redirect_string_begin
 set read_error [catch {read_sdc $::env(CHECK_SDC)} message]
 set captured [string trim [sta::redirect_string_end]]
@@ -68,7 +65,6 @@ if {$::env(CHECK_MODE) eq "flow"} {
   result placement $problems
 
   # MACROS
-  set die [$block getDieArea]
   set core [$block getCoreArea]
   set grid [[ord::get_db_tech] getManufacturingGrid]
   set macros {}
