@@ -36,6 +36,7 @@
       "rtl/ctc_csr_port.sv",
       "rtl/ctc_feeder.sv",
       "rtl/ctc_load_port.sv",
+      "rtl/ctc_reset_decode.sv",
       "rtl/ctc_registers.sv",
       "rtl/ctc_result_path.sv",
       "rtl/ctc_sequencer.sv",

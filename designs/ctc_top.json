@@ -11,6 +11,7 @@
     "rtl/ctc_feeder.sv",
     "rtl/ctc_load_port.sv",
     "rtl/ctc_presum.sv",
+    "rtl/ctc_reset_decode.sv",
     "rtl/ctc_registers.sv",
     "rtl/ctc_result_path.sv",
     "rtl/ctc_sequencer.sv",

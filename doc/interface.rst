@@ -152,8 +152,11 @@ Only the values at a transfer edge count, so ld_valid may rise and fall freely.
 
 - The port sustains one beat every two cycles, 128 bits per cycle. ld_ready comes from a
   register, and the loader must not expect any pattern in it.
-- ld_ready is low while the clk domain is in reset, while the two-entry skid buffer is full,
-  and while the beat at its head is held.
+- ld_valid is registered at its pin, and a beat enters the two-entry skid buffer one edge
+  after it is taken. ld_ready is therefore raised only while the skid buffer has room for
+  the beat that may still be entering and one more.
+- ld_ready is low while the clk domain is in reset, while the skid buffer lacks that room,
+  and while the beat at its head is held with another entry in use.
 - Each beat is written, dropped or held when it reaches the head of the skid buffer.
   A dropped beat sets its ERROR bit and never blocks the port.
 - A held beat blocks every beat behind it, of any buffer, until it is decided.

@@ -385,8 +385,14 @@ Top
 
 The top is built from these parts.
 
-- **Load port.** A two-entry skid buffer at the west edge, so that ld_ready comes from a
-  register. Each beat is split into two words.
+- **Load port.** A two-entry skid buffer at the west edge. ld_valid is registered at its
+  pin with no logic in front, and ld_addr and ld_data go straight into the free entry, so
+  that neither ld_ready nor the occupancy waits on the pins. A beat is counted into the
+  skid buffer one edge after it is taken, and ld_ready comes from a register that asks for
+  room for that beat and one more. Each beat is split into two words.
+- **Port gates.** ld_ready and res_valid are ANDed with a copy of the in-reset decode kept
+  beside each port, since the copy that drives every register's reset is a buffered net
+  across the die.
 - **Buffer state.** Each B bank's state and beat count are kept at the head of the skid
   buffer, where the decision to write, drop or hold a beat is made. A bank is full when its
   last beat passes that check. The full flag reaches the sequencer through the same
@@ -427,17 +433,21 @@ A beat passes three register stages between the ``ld_`` pins and its SRAM.
      - work
    * - 0
      - west edge
-     - beat taken into the skid buffer
-   * - 1, 2
+     - beat taken, its address and data written into the skid buffer's free entry and
+       ld_valid into the pin register
+   * - 1
+     - west edge
+     - beat counted into the skid buffer
+   * - 2, 3
      - west edge
      - write, drop or hold decision at the skid buffer's head, with the bank state and beat
-       count updated at edge 1. The launch register takes word 2n, then word 2n+1, with
+       count updated at edge 2. The launch register takes word 2n, then word 2n+1, with
        address and select.
-   * - 2, 3
+   * - 3, 4
      - margin
      - register stage beside the SRAM pair or B bank, which passes a bank's full flag to the
        sequencer with the fill's last word
-   * - 3, 4
+   * - 4, 5
      - SRAM
      - write through the read/write mux
 

@@ -1,10 +1,11 @@
 // Reset synchronizer and reset stretch of the clk domain.
 module ctc_clk_reset (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic cfg_seen,      // cfg_clk side has seen the reset and dropped its request
-  output logic reset,         // clk domain in reset
-  output logic reset_flag     // towards cfg_clk
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       cfg_seen,      // cfg_clk side has seen the reset and dropped its request
+  output logic       reset,         // clk domain in reset, to the registers
+  output logic [3:0] reset_state,   // {state, seen, released}, for the ports' own decodes
+  output logic       reset_flag     // towards cfg_clk
 );
 
   // State bits are {raise, clear}, and raise is the flag seen by the cfg_clk side. The unused
@@ -52,7 +53,14 @@ module ctc_clk_reset (
     endcase
   end
 
-  assign reset = !released || state == CLEAR || (state == RAISE && !seen);
+  ctc_reset_decode u_decode (
+    .released (released),
+    .seen     (seen),
+    .state    (state),
+    .in_reset (reset)
+  );
+
+  assign reset_state = {state, seen, released};
   assign reset_flag = state[1];
 
 endmodule

@@ -2,6 +2,7 @@
 module ctc_load_port (
   input  logic         clk,
   input  logic         reset,
+  input  logic [3:0]   reset_state,        // {state, seen, released} of the reset block
   input  logic         ld_valid,
   output logic         ld_ready,
   input  logic [10:0]  ld_addr,
@@ -32,6 +33,11 @@ module ctc_load_port (
   localparam logic [1:0] FULL = 2'd2;
   localparam logic [1:0] IN_USE = 2'd3;
 
+  logic port_reset;
+  logic pin_valid;
+  logic pin_taken;
+  logic free_entry;
+
   logic [1:0] count;
   logic write_pointer;
   logic read_pointer;
@@ -41,6 +47,7 @@ module ctc_load_port (
   logic push;
   logic pop;
   logic [1:0] count_next;
+  logic [1:0] room_needed;      // entries after this edge, and one if a beat may sit in the pin registers
 
   logic head_valid;
   logic [10:0] head_address;
@@ -78,17 +85,38 @@ module ctc_load_port (
   logic a_in_launch;
   logic a_in_stage;
 
+  // PIN REGISTERS
+  // ld_valid is registered at its pin with no logic in front, and pin_taken records that
+  // ld_ready was high, so the pair marks a beat taken at the edge before. That beat is counted
+  // into the skid buffer one edge after its address and data were written there.
+  ctc_reset_decode u_port_decode (
+    .released (reset_state[0]),
+    .seen     (reset_state[1]),
+    .state    (reset_state[3:2]),
+    .in_reset (port_reset)
+  );
+
+  assign ld_ready = ready && !port_reset;
+
+  always_ff @(posedge clk) begin
+    pin_valid <= ld_valid;
+    pin_taken <= ld_ready;
+  end
+
   // SKID BUFFER
-  assign ld_ready = ready && !reset;
-  assign push = ld_valid && ld_ready;
+  // ready is raised only where the two entries can take a beat that may still be uncounted
+  // and one more, so it never depends on ld_valid in the same cycle.
+  assign push = pin_valid && pin_taken;
   assign head_valid = count != 2'd0;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign room_needed = count_next + {1'b0, ready};
+  assign free_entry = write_pointer ^ push;
 
-  // The free entry follows the pins, so ld_valid only steers the pointers.
+  // The free entry follows the pins while ld_ready is high, so push only steers the pointers.
   always_ff @(posedge clk) begin
-    if (count != 2'd2) begin
-      entry_address[write_pointer] <= ld_addr;
-      entry_data[write_pointer] <= ld_data;
+    if (ld_ready) begin
+      entry_address[free_entry] <= ld_addr;
+      entry_data[free_entry] <= ld_data;
     end
   end
 
@@ -102,7 +130,7 @@ module ctc_load_port (
       count <= count_next;
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
-      ready <= count_next == 2'd0 || (count_next == 2'd1 && !hold_now);
+      ready <= room_needed == 2'd0 || (room_needed == 2'd1 && !hold_now);
     end
   end
 

@@ -2,6 +2,7 @@
 module ctc_result_path (
   input  logic         clk,
   input  logic         reset,
+  input  logic [3:0]   reset_state,      // {state, seen, released} of the reset block
   input  logic [7:0]   tile_valid,
   input  logic [511:0] tile_data,        // tile t at [64t+63:64t]
   output logic         fifo_enable,
@@ -41,6 +42,7 @@ module ctc_result_path (
   logic [1:0] held;
   logic take;
   logic pop;
+  logic port_reset;
 
   // RESULT CHAINS
   // Tiles 0-3 feed the north chain and tiles 4-7 the south chain, and both empty from the
@@ -128,7 +130,14 @@ module ctc_result_path (
 
   // OUTPUT STAGE
   // The head register drives res_ and two entries queue behind it.
-  assign res_valid = head_valid && !reset;
+  ctc_reset_decode u_port_decode (
+    .released (reset_state[0]),
+    .seen     (reset_state[1]),
+    .state    (reset_state[3:2]),
+    .in_reset (port_reset)
+  );
+
+  assign res_valid = head_valid && !port_reset;
   assign pop = res_valid && res_ready;
   assign take = !head_valid || pop;
 

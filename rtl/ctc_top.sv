@@ -31,6 +31,7 @@ module ctc_top (
 
   // RESETS AND REGISTER PORT
   logic reset;
+  logic [3:0] reset_state;
   logic reset_flag;
   logic reset_seen;
   logic request;
@@ -99,11 +100,12 @@ module ctc_top (
   logic results_pending;
 
   ctc_clk_reset u_clk_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .cfg_seen   (reset_seen),
-    .reset      (reset),
-    .reset_flag (reset_flag)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cfg_seen    (reset_seen),
+    .reset       (reset),
+    .reset_state (reset_state),
+    .reset_flag  (reset_flag)
   );
 
   ctc_csr_port u_csr_port (
@@ -155,6 +157,7 @@ module ctc_top (
   ctc_load_port u_load_port (
     .clk              (clk),
     .reset            (reset),
+    .reset_state      (reset_state),
     .ld_valid         (ld_valid),
     .ld_ready         (ld_ready),
     .ld_addr          (ld_addr),
@@ -351,6 +354,7 @@ module ctc_top (
   ctc_result_path u_result_path (
     .clk             (clk),
     .reset           (reset),
+    .reset_state     (reset_state),
     .tile_valid      (tile_valid),
     .tile_data       (tile_data),
     .fifo_enable     (fifo_enable),

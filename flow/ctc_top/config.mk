@@ -26,7 +26,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/rc.tcl
 # SYNTHESIS
 # The tile enters synthesis as a black box. The parser still resolves the names inside it, so its RTL is listed.
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/,ctc_pkg.sv ctc_sync.sv ctc_sram_256x128.sv ctc_sram_256x64.sv \
-  ctc_presum.sv ctc_clk_reset.sv ctc_csr_port.sv ctc_registers.sv ctc_load_port.sv ctc_sequencer.sv ctc_b_stage.sv \
+  ctc_presum.sv ctc_reset_decode.sv ctc_clk_reset.sv ctc_csr_port.sv ctc_registers.sv ctc_load_port.sv ctc_sequencer.sv ctc_b_stage.sv \
   ctc_buffer.sv ctc_feeder.sv ctc_a_stage.sv ctc_result_path.sv ctc_top.sv ctc_clock_gate.sv ctc_tile.sv \
   ctc_tile_lane.sv ctc_tile_multiplier.sv ctc_tile_exponent.sv ctc_tile_align.sv ctc_tile_tree.sv \
   ctc_tile_accumulate.sv ctc_tile_drain.sv)
