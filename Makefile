@@ -8,6 +8,7 @@ all: tile top-place
 include model/model.mk
 include flow/flow.mk
 include checks/checks.mk
+include checks/xcheck.mk
 
 ci:
 	PYTHON=$(PYTHON) checks/ci.sh

@@ -35,6 +35,8 @@ cases_unchanged() {
 function_checks() {
   step model-test make --no-print-directory model-test PYTHON="$PYTHON"
   step cases-unchanged cases_unchanged
+  step check-xcheck make --no-print-directory check-xcheck
+  step check-xcheck-fails make --no-print-directory check-xcheck-fails
   step signoff-top-function signoff run signoff/ctc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_top_function
   step signoff-tile-function signoff run signoff/ctc_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/so_tile_function
 }

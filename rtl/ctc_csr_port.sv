@@ -148,7 +148,7 @@ module ctc_csr_port (
   // reset with the old request still arriving through its synchronizer.
   always_ff @(posedge cfg_clk) begin
     if (!released) begin
-      reset_seen <= clk_in_reset;
+      reset_seen <= 1'b0;
     end else begin
       reset_seen <= clk_in_reset && !request;
     end
