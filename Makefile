@@ -9,6 +9,8 @@ include model/model.mk
 include flow/flow.mk
 include checks/checks.mk
 include checks/xcheck.mk
+include checks/scan.mk
+include checks/layout.mk
 
 ci:
 	PYTHON=$(PYTHON) checks/ci.sh

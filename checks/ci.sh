@@ -41,12 +41,22 @@ function_checks() {
   step signoff-tile-function signoff run signoff/ctc_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/so_tile_function
 }
 
+# The tile's chains are stitched at placement, so its placed netlist stands in for the final one.
+scan_placed_tile() {
+  local netlist=build/scan/ctc_tile_placed.v
+  make --no-print-directory scan-netlist SCAN_ODB=build/ctc_tile/results/asap7/ctc_tile/base/3_place.odb \
+    SCAN_ODB_NETLIST=$netlist \
+    && make --no-print-directory check-scan-tile SCAN_TILE_NETLIST=$netlist \
+    && make --no-print-directory check-scan-fails SCAN_TILE_NETLIST=$netlist
+}
+
 # FLOW
 flow_checks() {
   step tile-place make --no-print-directory ci-tile
   step signoff-tile-early signoff run signoff/ctc_tile.toml --early build/ctc_tile/results/asap7/ctc_tile/base/3_place.odb -j 4 --out build/ci/so_tile_early
   step check-floorplan-tile make --no-print-directory check-floorplan-tile
   step check-floorplan-fails-tile make --no-print-directory check-floorplan-fails-tile
+  step check-scan-tile scan_placed_tile
   step top-synth make --no-print-directory top-synth
   step signoff-top-early signoff run signoff/ctc_top.toml --early build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v -j 4 --out build/ci/so_top_early
 }
@@ -66,7 +76,7 @@ for result in "$LOGS"/*.result; do
     failed=$((failed + 1))
   fi
 done
-expected=10
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
   echo "only $((passed + failed)) of $expected steps reported a result"
   failed=$((failed + expected - passed - failed))

@@ -23,25 +23,9 @@ set repeaters {}
 set passed 0
 set failed 0
 
-# HELPERS
-# One check, run in the global scope. Its body returns {ok figure}, and an error in it is a failure.
-proc check {name body} {
-  global passed failed
-  if {[catch {uplevel #0 $body} result]} {
-    set ok 0
-    set figure "error: [lindex [split $result \n] 0]"
-  } else {
-    lassign $result ok figure
-  }
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $figure"
-  } else {
-    incr failed
-    puts "FAIL $name: $figure"
-  }
-}
+source [file join [file dirname [info script]] layout_common.tcl]
 
+# HELPERS
 # Checks of the stitched chains
 proc chain_check {name body} {
   if {$::placed} {
@@ -49,10 +33,6 @@ proc chain_check {name body} {
   } else {
     check $name {list 0 "not checked without the placed database"}
   }
-}
-
-proc um {value} {
-  return [expr {double($value) / $::dbu}]
 }
 
 proc setting {name} {
@@ -121,18 +101,6 @@ proc misplaced_pins {rules {every 1}} {
     }
   }
   return [list $held $wrong]
-}
-
-# First problems of a list
-proc first {items} {
-  if {[llength $items] == 0} {
-    return ""
-  }
-  set shown [join [lrange $items 0 2] ", "]
-  if {[llength $items] > 3} {
-    append shown " and [expr {[llength $items] - 3}] more"
-  }
-  return " ($shown)"
 }
 
 # Macro by kind and index
@@ -349,16 +317,7 @@ set names {MAX_ROUTING_LAYER SCAN_CHAINS SCAN_CHAIN_MAX_FLOPS SCAN_PIN_EDGE SCAN
   TILE_MAX_HEIGHT MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y}
 set settings {}
 check "settings" {
-  if {![file readable $::env(CHECK_CONFIG)]} {
-    error "cannot read $::env(CHECK_CONFIG)"
-  }
-  set output [exec -ignorestderr env MAKEFLAGS= MAKELEVEL= make -s --no-print-directory -C $::env(FLOW_HOME) \
-    DESIGN_CONFIG=[file normalize $::env(CHECK_CONFIG)] {*}[lmap name $names {set name print-$name}]]
-  foreach line [split $output \n] {
-    if {[regexp {^([A-Z_]+): ?(.*)$} $line -> name value]} {
-      dict set settings $name [string trim $value]
-    }
-  }
+  set settings [flow_settings $::env(CHECK_CONFIG) $names]
   list [expr {[dict size $settings] == [llength $names]}] "[dict size $settings] of [llength $names] read from $::env(CHECK_CONFIG)"
 }
 
@@ -447,25 +406,7 @@ if {$level eq "ctc_tile"} {
 
   # MACROS
   # Tiles and A SRAMs by their generate block
-  set macros {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-      continue
-    }
-    set name [$inst getName]
-    if {[$master getName] eq "ctc_tile" && [regexp {g_tile\\?\[([0-9]+)\\?\]} $name -> index]} {
-      dict set macros tile$index $inst
-    } elseif {[$master getName] eq "fakeram_256x128" && [regexp {g_tile\\?\[([0-9]+)\\?\]} $name -> index]} {
-      dict set macros sram$index $inst
-    } elseif {[$master getName] eq "fakeram_256x128" && [regexp {u_b_bank([0-9]+)} $name -> index]} {
-      dict set macros bank$index $inst
-    } elseif {[$master getName] eq "fakeram_256x64"} {
-      dict set macros fifo $inst
-    } else {
-      dict set macros other:$name $inst
-    }
-  }
+  set macros [top_macros $block]
 
   check "macro count" {
     set expected {}
@@ -569,19 +510,7 @@ if {$level eq "ctc_tile"} {
 
   # Gap between the rows
   check "channel" {
-    set bottom {}
-    set top {}
-    for {set index 0} {$index < $tile_count} {incr index} {
-      if {$index < $tile_count / 2} {
-        lappend top [[[macro tile$index] getBBox] yMin] [[[macro sram$index] getBBox] yMin]
-      } else {
-        lappend bottom [[[macro tile$index] getBBox] yMax] [[[macro sram$index] getBBox] yMax]
-      }
-    }
-    lappend top [[[macro bank0] getBBox] yMin]
-    lappend bottom [[[macro bank1] getBBox] yMax]
-    set channel_bottom [tcl::mathfunc::max {*}$bottom]
-    set channel_top [tcl::mathfunc::min {*}$top]
+    lassign [row_channel $macros $tile_count] channel_bottom channel_top
     set width [um [expr {$channel_top - $channel_bottom}]]
     list [expr {$width > 0 && $width <= $channel_limit}] [format "%.3f um, at most %.0f um" $width $channel_limit]
   }
