@@ -25,9 +25,15 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set inputs [get_ports {rst_n gate_enable a_data[*] b_data[*] b_valid b_first b_last scan_in[*]}]
+# The data inputs come from the same registers beside the tile as in functional mode, 25 ps of wire away, and
+# their D pins keep a hold check although the scan mux ignores them. scan_in comes from the top's scan ports.
+set inputs [get_ports {rst_n gate_enable a_data[*] b_data[*] b_valid b_first b_last}]
 set_input_delay {*}$outside -max 8000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 25 $inputs
+
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 8000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 
 set outputs [get_ports {out_valid out_data[*] scan_out[*]}]
 set_output_delay {*}$outside -max 8000 $outputs

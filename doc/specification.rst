@@ -826,6 +826,10 @@ needs only its pin-to-register paths and gives the rest of the cycle to the top.
      - 0.588
      -
      - 0.553
+   * - b_valid
+     - 0.823
+     -
+     - 0.318
    * - all others, on clk
      - 0.940
      - 0.940
@@ -837,6 +841,12 @@ rst_n resets the flops directly and also opens the root clock gate, whose enable
 against the tile's clock pin, ahead of the registers by the tile's insertion delay. Its
 register beside the tile needs little of the cycle outside.
 scan_en changes only between shift and capture, so the top gets half the cycle to spread it.
+b_valid also enables the clock gate of the A pin register, which sits ahead of the registers
+by the tile's insertion delay.
+Every tile input but scan_in and scan_en has a minimum delay of 0.025 ns in both modes, the
+top's shortest wire from a register beside the tile. In shift mode the data inputs still
+reach their flops' D pins, whose hold is timed although the scan mux ignores them. scan_in
+comes from the top's scan ports and keeps a minimum of 0.
 The top's side of each other tile path gets 0.940 ns less its own launch or capture.
 The longest is the broadcast from the feeder to the far end of an outer tile, about 225 um.
 The A path starts with the SRAM's clock-to-output of 0.218 ns, 0.240 ns with the 10% derate

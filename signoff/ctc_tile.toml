@@ -13,6 +13,13 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# Scan flops and chains are added by the flow after synthesis, and are compared in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops before placement and stitches the chains after it"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ctc_tile_func.sdc"]
@@ -52,10 +59,18 @@ output_ns = [0.0, 0.94]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# In shift mode the data inputs come from the same registers beside the tile as in functional
+# mode, and their D pins keep a hold check. scan_in comes from the top's scan ports.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "BUFx4_ASAP7_75t_L"
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 8.0]
+input_ns = [0.025, 8.0]
 output_ns = [0.0, 8.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
