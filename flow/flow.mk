@@ -30,6 +30,7 @@ FORCE:
 
 # TILE
 TILE_STAMPS := build/ctc_tile/stamps
+TILE_RESULTS := build/ctc_tile/results/asap7/ctc_tile/base
 
 TILE_NETLIST_INPUTS = $(call flow_value,ctc_tile,VERILOG_FILES) flow/scripts/synth.tcl flow/ctc_tile/config.mk
 TILE_SYNTH_INPUTS = constraints/ctc_tile_func.sdc flow/scripts/rc.tcl
@@ -110,9 +111,9 @@ TOP_NETLIST_INPUTS = $(call flow_value,ctc_top,VERILOG_FILES) flow/scripts/synth
   flow/ctc_top/synth_blackboxes.tcl flow/ctc_top/config.mk
 TOP_FLOORPLAN_INPUTS = $(TILE_STAMPS)/abstract.hash constraints/ctc_top_func.sdc flow/ctc_top/rc.tcl \
   flow/scripts/rc.tcl flow/ctc_top/layout.tcl flow/ctc_top/floorplan.tcl flow/ctc_top/macros.tcl flow/ctc_top/pdn.tcl \
-  flow/ctc_top/pins.tcl flow/scripts/scan_swap.tcl flow/scripts/pin_util.tcl
-TOP_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl flow/scripts/report_placed.tcl
-TOP_CTS_INPUTS = flow/ctc_top/cts_pre.tcl flow/ctc_top/cts_post.tcl flow/scripts/post_cts.tcl
+  flow/ctc_top/pins.tcl flow/ctc_top/port_control.tcl flow/scripts/scan_swap.tcl flow/scripts/pin_util.tcl
+TOP_PLACE_INPUTS = flow/ctc_top/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl flow/scripts/report_placed.tcl
+TOP_CTS_INPUTS = flow/ctc_top/cts_pre.tcl flow/ctc_top/cts_post.tcl flow/ctc_top/clock_trunk.tcl flow/scripts/post_cts.tcl
 
 $(eval $(call flow_hash,ctc_top,netlist,,$$(TOP_NETLIST_INPUTS)))
 $(eval $(call flow_hash,ctc_top,floorplan,netlist,$$(TOP_FLOORPLAN_INPUTS)))
@@ -147,9 +148,10 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
 	$(call flow_orfs,ctc_top,do-route)
 	@touch $@
 
+# The tile's layout is merged into the top's GDS. The SRAMs have none and stay empty cells.
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 	$(call flow_orfs,ctc_top,do-finish)
-	$(call flow_orfs,ctc_top,do-gds)
+	$(call flow_orfs,ctc_top,do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
 	@touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top
@@ -176,3 +178,10 @@ top-check: top-place
 	$(call flow_check,ctc_top,flow,func)
 	$(call flow_check,ctc_top,func,func)
 	$(call flow_check,ctc_top,shift,shift)
+
+# BUMPS
+# Sign-off's supply feed points follow the top's M9 straps. The file is committed, and this remakes it.
+.PHONY: bumps
+bumps: $(TOP_STAMPS)/floorplan.done
+	BUMPS_DB=build/ctc_top/results/asap7/ctc_top/base/2_floorplan.odb BUMPS_OUT=signoff/ctc_top.bumps.toml \
+	  openroad -no_init -exit -threads 1 flow/scripts/bumps.tcl

@@ -92,5 +92,30 @@ estimate after it. None of these figures is sign-off's.
      -
      - 21,769 cells, 3,030 um2
 
+   * - top-place-3
+     - placement
+     - -63.0
+     - -63.0
+     - -28.1 (ideal clock)
+     -
+     -
+     - 21,134 cells, 2,940 um2
+   * - top-place-4
+     - global placement, stopped
+     -
+     -
+     -
+     - 0.70 to 0.80, not converging
+     -
+     -
+   * - top-place-5
+     - placement
+     - +24.4
+     - 0
+     - -27.1 (ideal clock)
+     -
+     -
+     - 21,139 cells, 2,941 um2
+
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
-(top-synth-1 to top-place-2).
+(top-synth-1 to top-place-5).

@@ -97,9 +97,80 @@ Two causes are seen in the paths:
   OR of three flops that also drives about 2,500 synchronous resets, so the AND waits on a
   buffered high-fanout net.
 
-The fix belongs in the RTL: register ld_valid, ld_addr and ld_data at the pins with no
-logic in front, and let the skid buffer give ready for two beats of room, so that the beat
-held in the pin registers always has a place; and give the port gates their own copy of
-the in-reset state beside the port. It is not made yet.
-Not run: the top through the clock tree and routing in this build, and any sign-off check
-of its layout.
+The fix belongs in the RTL, and it was made for top-place-3.
+
+top-place-3
+===========
+
+ld_valid is now registered at its pin with no logic in front, ld_addr and ld_data go straight
+into the free skid buffer entry, and ready asks for room for the beat that is still being
+counted and one more, so neither ready nor the occupancy waits on the pins. Each port gate
+has its own kept copy of the in-reset decode. The top's own logic gave 19,390 cells with
+3,265 flops. Placed as before:
+
+::
+
+   worst slack max -62.95
+   ld_ready (output)                     376.00  438.95  -62.95 (VIOLATED)
+   b_data[37]_reg/D (SDFHx1_ASAP7_75t_L) 1112.32 1091.53   20.79 (MET)
+
+The skid buffer paths are gone, and ld_ready is the only failing endpoint. Its gate and
+decode were placed with the reset registers in the south margin, 230 um from the pin, and
+four buffers carried the gate's output across (from 212 ps to 435 ps):
+
+::
+
+     0.0 ^ u_clk_reset.released_reg/CLK
+   195.0 v u_load_port.u_port_decode/_6_/Y (AO21x2_ASAP7_75t_L)
+   211.7 ^ _32963_/Y (NOR2x1_ASAP7_75t_L)
+   435.0 ^ place3466/Y (BUFx6f_ASAP7_75t_L)
+   439.0 ^ ld_ready (out)
+
+top-place-4 (stopped)
+=====================
+
+The reset registers, the load port's decode, ready_reg and the pin registers were fenced
+into the west margin beside ld_ready with an exclusive region. Global placement did not
+converge: its overflow swung between 0.70 and 0.80 from iteration 700 to 1,700, and the run
+was stopped there.
+
+top-place-5
+===========
+
+The same fifteen instances are instead seeded beside ld_ready and held there through global
+placement only (flow/ctc_top/port_control.tcl), then released for legalization and repair.
+res_valid's decode now crosses the die from the west margin inside its 611 ps.
+
+::
+
+   Cells 21139, area 2940.5 um2, SLVT 0.0%, scan flops 3265, clock gates 31
+   Outline 466.608 x 233.328 um
+   worst slack max 24.38
+   tns max 0.00
+
+   b_data[143]_reg/D (SDFHx1_ASAP7_75t_L) 1116.89 1092.51   24.38 (MET)
+   res_valid (output)                    611.00  583.53   27.47 (MET)
+
+Setup is met at placement, against the trial's bound of -59 ps. The worst path is now the
+feeder's pre-sum rounding into the broadcast register. Hold with ideal clocks is -27.1 ps on
+the result chains, left to hold repair after the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - worst endpoint
+   * - top-place-2
+     - -69.5
+     - -225.6
+     - u_load_port.ready_reg/D
+   * - top-place-3
+     - -63.0
+     - -63.0
+     - ld_ready
+   * - top-place-5
+     - +24.4
+     - 0
+     - b_data[143]_reg/D

@@ -58,7 +58,7 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/post_place.tcl
 export SCAN_CHAINS = clk {64 65 66 67 68 69 70} cfg_clk {71}
 export SCAN_PIN_EDGE = north

@@ -1,8 +1,8 @@
-# MACRO CLOCK PINS
-# Each macro clock pin joins the register tree at the buffer output whose arrival at the slow corner best matches
-# its target, counting 2 ps for each um of distance. An SRAM's target is the registers' mean arrival, so that its
-# data meet the registers as theirs do. A tile's registers sit behind its own root gate and tree, so its clock
-# pin is tapped early by the tile's insertion delay, read from its slow view.
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the register tree at the buffer output whose arrival at the slow corner best matches
+# the registers' mean arrival, counting 2 ps for each um of distance, so that its data meet the registers as
+# theirs do. The tiles' clock pins are left to the trunk (clock_trunk.tcl), which taps them early by the tile's
+# insertion delay, read from its slow view.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
@@ -15,30 +15,109 @@ set view [open $::env(TILE_VIEWS)/ctc_tile_slow.lib]
 set text [read $view]
 close $view
 set pattern {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
-if {![regexp $pattern $text -> insertion]} {
+if {![regexp $pattern $text -> ::tile_insertion]} {
   error "cts_post: no clock insertion delay in ctc_tile_slow.lib"
 }
 
 # Taps: every clock buffer output of the tree
-set taps {}
+proc clock_taps {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set box [$inst getBBox]
+    lappend taps [list [[$inst findITerm [get_property $output lib_pin_name]] getNet] \
+      [get_property $output arrival_max_rise] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $taps] == 0} {
+    error "cts_post: the clock tree has no buffers to tap"
+  }
+  return $taps
+}
+set taps [clock_taps]
+
+# LATE LEAVES
+# The tree builder reaches a few small clusters far from the die's centre through long branches that its own
+# repair then buffers again, up to 140 ps after the registers' mean. Each leaf buffer whose registers arrive more
+# than 30 ps after the mean moves to the tap that brings them nearest it, and the buffers it leaves without a
+# load are removed.
+proc leaf_sinks_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match SDF* $master] || [string match ICG* $master])} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : {}}]
+}
+
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return
+    }
+    set upstream [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+set moved 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
+  if {![string match clkbuf_leaf* [$inst getName]]} {
     continue
   }
-  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set sinks [leaf_sinks_arrival [[$inst findITerm Y] getNet]]
+  if {$sinks eq {} || $sinks <= $mean + 30} {
+    continue
+  }
+  set input_arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+  set target [expr {$mean - ($sinks - $input_arrival)}]
   set box [$inst getBBox]
-  lappend taps [list [[$inst findITerm [get_property $output lib_pin_name]] getNet] \
-    [get_property $output arrival_max_rise] [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set old [[$inst findITerm A] getNet]
+  set best {}
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    if {$net eq [[$inst findITerm Y] getNet] || $net eq $old} {
+      continue
+    }
+    set cost [expr {abs($arrival - $target) + 2.0 * (abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
+    if {$best eq {} || $cost < [lindex $best 1]} {
+      set best [list $net $cost $arrival]
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect [lindex $best 0]
+  remove_unloaded $old
+  incr moved
+  utl::info FLW 913 [format "Clock: %s moved to %s, registers at %.0f ps for %.0f." [$inst getName] \
+    [[lindex $best 0] getName] $sinks $mean]
 }
-if {[llength $taps] == 0} {
-  error "cts_post: the clock tree has no buffers to tap"
-}
+utl::info FLW 914 "Clock: $moved late leaves moved."
+estimate_parasitics -placement
+set taps [clock_taps]
 
 foreach entry $::macro_clock_pins {
   lassign $entry name
   set inst [$block findInst $name]
-  set target [expr {[[$inst getMaster] getName] eq "ctc_tile" ? $mean - $insertion : $mean}]
+  if {[[$inst getMaster] getName] eq "ctc_tile"} {
+    continue
+  }
+  set target $mean
   set box [[$inst findITerm clk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -55,4 +134,5 @@ foreach entry $::macro_clock_pins {
     [lindex $best 2] $target]
 }
 
+source $::env(PROJECT_DIR)/flow/ctc_top/clock_trunk.tcl
 source $::env(PROJECT_DIR)/flow/scripts/post_cts.tcl

@@ -14,3 +14,10 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 utl::info FLW 907 "Clock: [llength $::macro_clock_pins] macro clock pins held back from the tree."
+
+# TREE SETTINGS
+# With the stock settings the registers' arrivals spread from 422 to 652 ps at the slow corner, the latest behind
+# buffers that repair added to long branches. Buffers every 40 um and clusters of at most 40 um let the builder
+# see those wires, which left 418 to 602 ps.
+set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -distance_between_buffers 40 \
+  -sink_clustering_max_diameter 40"

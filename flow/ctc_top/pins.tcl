@@ -41,3 +41,4 @@ set north [concat [tile_chains 0] [tile_chains 4] [tile_chains 1] [tile_chains 5
   [chain_pins {64 65 66 67}] {scan_en clk rst_n} [chain_pins {68 69 70 71}] \
   [tile_chains 2] [tile_chains 6] [tile_chains 3] [tile_chains 7]]
 spread_edge_pins $north north M5 $pin_length
+source $::env(PROJECT_DIR)/flow/ctc_top/port_control.tcl
