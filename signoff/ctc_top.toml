@@ -1,4 +1,4 @@
-include = "signoff/ctc_top.limits.toml"
+include = ["signoff/ctc_top.limits.toml", "signoff/ctc_top.bumps.toml"]
 design = "designs/ctc_top.json"
 
 [files]
@@ -17,6 +17,13 @@ name = "ctc_tile"
 lef = "build/ctc_tile/results/asap7/ctc_tile/base/ctc_tile.lef"
 gds = "build/ctc_tile/results/asap7/ctc_tile/base/6_final.gds"
 lib = { slow = "build/ctc_tile/results/asap7/ctc_tile/base/ctc_tile_slow.lib", typical = "build/ctc_tile/results/asap7/ctc_tile/base/ctc_tile_typical.lib", fast = "build/ctc_tile/results/asap7/ctc_tile/base/ctc_tile_fast.lib" }
+
+# Scan flops and chains are added by the flow after synthesis, and are compared in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops before placement and stitches the chains after it"
 
 [[mode]]
 name = "func"
