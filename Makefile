@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all ci
+.PHONY: all ci signoff
 
 all: tile top-place
 
@@ -14,6 +14,9 @@ include checks/layout.mk
 
 ci:
 	PYTHON=$(PYTHON) checks/ci.sh
+
+signoff:
+	PYTHON=$(PYTHON) checks/signoff.sh
 
 # PICTURES
 # doc/images/*.png are drawn from the layout databases by doc/images/draw.tcl.

@@ -732,7 +732,19 @@ Clock tree
 
 - The tile's clock enters its root gate, and the tile builds its own tree below it.
 - The top's tree is balanced at the registers, not at the tiles' clock pins. Each tile's
-  clock pin is tapped early by the tile's insertion delay, taken from its slow view.
+  clock pin is tapped early by the tile's insertion delay, taken from its slow view
+  (243 ps at SS in tile-route-2).
+- The tiles' clock pins hang on a trunk of their own. A repeated run of buffers goes from
+  the clk pin down to the channel, and one run for each tile column goes along the channel
+  to a buffer that drives the clock pins of the two tiles facing it. Repeaters stand every
+  80 um, since 190 um of unbuffered clock wire costs about 70 ps at SS.
+- The outer columns are still about 220 ps from the clk pin at SS, so the register tree
+  starts late enough for them. Delay buffers between the clk pin and the register tree
+  bring the registers' mean arrival to the latest tile's arrival plus the insertion delay,
+  and pad buffers on the other columns bring their tiles up to the same target.
+- A few small clusters far from the die's centre are reached by long branches of the
+  register tree. A leaf buffer whose registers arrive more than 30 ps after the mean is
+  moved to an earlier tap of the tree.
 - The SRAM clock pins hang on the register tree, not on a separate macro tree. Otherwise an
   A SRAM clocked early would feed tile flops clocked late and miss hold on all 1,024 A data
   pins.
@@ -1129,7 +1141,9 @@ between beats and res_ready high at random, with the A beats shuffled when A is 
    * - specials
      - specials with steady and then random traffic, then special_rows, special_columns,
        presum_rows, presum_columns, large_sums and remainders, alternating steady and random
-       traffic
+       traffic. Last, a job with K = 8 and N = 2 in which tile t's second product lies 32 + t
+       binades above its first, once with a positive and once with a negative first term,
+       so that each result is 2^30 x (1 + t/1024) with +0 in the imaginary half.
    * - shapes
      - shape_k8, single_fill, shape_wide, shape_k12, shape_k12_c85, shape_k100 and
        shape_k252, alternating steady and random traffic. A steady run checks that groups
@@ -1139,7 +1153,9 @@ between beats and res_ready high at random, with the A beats shuffled when A is 
    * - k4
      - shape_k4 with steady traffic and the group rate check, again with random traffic,
        and again with res_ready in bursts of 8 cycles on and 8 off. Then many_groups with the
-       rate check, and again with res_ready 6 cycles on and 10 off.
+       rate check, and again with res_ready 6 cycles on and 10 off. Last, a job with K = 4,
+       R = 1, C = 256 and N = 4097 (17 fills, 2,049 beats), whose column j repeats column
+       j mod 24 of many_groups, so that every result is checked against that case.
    * - k32
      - shape_k32 in the same three ways as shape_k4
    * - reset_clk

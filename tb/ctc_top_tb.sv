@@ -47,6 +47,9 @@ module ctc_top_tb;
   localparam real WORKLOAD_MIN_MACS = 31.9;
   localparam real DRIVE_DELAY = 0.1;
   localparam real EDGE_CLEARANCE = 0.05;
+  localparam int LONG_COLUMNS = 4097;           // columns left at START need bit 12
+  localparam int LONG_FILL_COLUMNS = 256;
+  localparam logic [127:0] PAD_WORD = {4{32'h7E01_7E01}};
 
   // PORTS
   logic         clk;

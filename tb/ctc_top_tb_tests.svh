@@ -65,6 +65,50 @@
         ready_mode = (i % 2 == 0) ? READY_HIGH : READY_RANDOM;
         run_case(extreme_cases[i], i % 2 == 1);
       end
+
+      // running exponent steps of 32 and more
+      run_exponent_steps();
+    endtask
+
+    // EXPONENT STEPS
+    // In tile t the second cycle's product lies 32 + t binades above the first cycle's, so the first term
+    // leaves the accumulator as 0, or as -1 when it is negative. Both round to the second product alone,
+    // 2^30 x (1 + t/1024), with the imaginary halves cancelling to +0.
+    task automatic run_exponent_steps();
+      logic [127:0] one_words [2] = '{{4{32'h0000_3C00}}, {4{32'h0000_BC00}}};
+      logic [127:0] large_word = {4{32'h0000_7800}};
+      case_name = "exponent steps";
+      load_gap_percent = 0;
+      ready_mode = READY_HIGH;
+      for (int tile = 0; tile < TILES; tile++) begin
+        logic [127:0] first_word = '0;
+        logic [127:0] second_word = '0;
+        first_word[32 * (tile % 4) +: 16] = 16'((13 - tile) << 10);
+        second_word[32 * ((tile + 1) % 4) +: 16] = 16'h7800 + 16'(tile);
+        load_queue.push_back(make_beat(tile, 0, {second_word, first_word}));
+      end
+      wait_load_idle();
+
+      job_k = 8;
+      job_r = 1;
+      job_c = 2;
+      job_n = 2;
+      job_w = 2;
+      job_fills = 1;
+      case_b_beats.delete();
+      foreach (one_words[column])
+        case_b_beats.push_back(make_beat(8, column, {large_word, one_words[column]}));
+      job_beats = case_b_beats.size();
+      job_results = TILES * job_n;
+
+      result_cycles.delete();
+      for (int column = 0; column < job_n; column++)
+        for (int tile = 0; tile < TILES; tile++)
+          expected_queue.push_back({32'h0, 32'h4E80_0000 | (32'(tile) << 13)});
+      program_job();
+      start_job();
+      push_b();
+      finish_job(32'h0);
     endtask
 
     // SHAPES
@@ -127,6 +171,53 @@
       burst_on = 6;
       burst_off = 10;
       rerun_job();
+
+      // more than 4096 columns
+      run_long_job();
+    endtask
+
+    // LONG JOB
+    // Column j of the job is column j mod N of the case loaded last, whose first row slot is in the A
+    // buffers, so its results are that case's results for row slot 0.
+    task automatic run_long_job();
+      int case_r = job_r;
+      int case_n = job_n;
+      if (job_k != 4)
+        abort("the long job needs a case with K = 4");
+
+      job_r = 1;
+      job_c = LONG_FILL_COLUMNS;
+      job_n = LONG_COLUMNS;
+      job_fills = (job_n + job_c - 1) / job_c;
+      case_b_beats.delete();
+      fill_first_beat.delete();
+      for (int fill = 0; fill < job_fills; fill++) begin
+        int words = fill_columns(fill) * job_w;
+        fill_first_beat.push_back(case_b_beats.size());
+        for (int beat = 0; beat < (words + 1) / 2; beat++) begin
+          int low = fill * job_c + 2 * beat;
+          logic [127:0] upper = PAD_WORD;
+          if (2 * beat + 1 < words)
+            upper = b_word((low + 1) % case_n, 0);
+          case_b_beats.push_back(make_beat(8 + fill % 2, beat, {upper, b_word(low % case_n, 0)}));
+        end
+      end
+      fill_first_beat.push_back(case_b_beats.size());
+      job_beats = case_b_beats.size();
+      job_results = TILES * job_n;
+      case_name = $sformatf("%s over %0d columns", case_name, job_n);
+
+      result_cycles.delete();
+      for (int column = 0; column < job_n; column++)
+        for (int tile = 0; tile < TILES; tile++)
+          expected_queue.push_back(result_lines[(column % case_n) * case_r * TILES + tile]);
+      load_gap_percent = 0;
+      ready_mode = READY_HIGH;
+      program_job();
+      start_job();
+      push_b();
+      finish_job(32'h0, 80000);
+      check_group_rate();
     endtask
 
     task automatic test_k32();

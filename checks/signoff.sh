@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/signoff_all
+mkdir -p "$LOGS"
+start_all=$SECONDS
+failed=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), see $LOGS/$name.log"
+    failed="$failed $name"
+  fi
+}
+
+# LAYOUT
+step tile make --no-print-directory tile-abstract
+step top make --no-print-directory top
+
+# SIGN-OFF
+step signoff-tile signoff run signoff/ctc_tile.toml -j 8 --out build/signoff/ctc_tile
+step signoff-top signoff run signoff/ctc_top.toml -j 8 --out build/signoff/ctc_top
+
+# OWN CHECKS
+step scan-tile make --no-print-directory check-scan-tile
+step scan-top make --no-print-directory check-scan-top
+step scan-fails make --no-print-directory check-scan-fails
+step xcheck make --no-print-directory check-xcheck
+step xcheck-fails make --no-print-directory check-xcheck-fails
+step flat-timing make --no-print-directory flat-timing
+step loop-report make --no-print-directory loop-report
+step flat-fails make --no-print-directory check-flat-fails
+step layout-tile make --no-print-directory layout-figures-tile clock-tree-tile
+step layout-top make --no-print-directory layout-figures-top clock-tree-top
+step layout-fails make --no-print-directory check-layout-fails
+step floorplan make --no-print-directory check-floorplan-tile check-floorplan-top
+step floorplan-fails make --no-print-directory check-floorplan-fails
+
+echo "make signoff took $((SECONDS - start_all)) s"
+if [ -n "$failed" ]; then
+  echo "failed:$failed"
+  exit 1
+fi
