@@ -11,6 +11,7 @@ include checks/checks.mk
 include checks/xcheck.mk
 include checks/scan.mk
 include checks/layout.mk
+include checks/flat.mk
 
 ci:
 	PYTHON=$(PYTHON) checks/ci.sh
