@@ -1,6 +1,9 @@
 include = ["signoff/ctc_top.limits.toml", "signoff/ctc_top.bumps.toml"]
 design = "designs/ctc_top.json"
 
+# The top holds eight tile netlists under its own, and its tools take several times a block's.
+patience = 3
+
 [files]
 synth = "build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v"
 odb = "build/ctc_top/results/asap7/ctc_top/base/6_final.odb"

@@ -1,0 +1,71 @@
+=================
+Tile: sign-off
+=================
+
+tile-signoff-1
+==============
+
+The first full ``signoff run signoff/ctc_tile.toml`` on the layout of tile-route-2 failed
+five checks:
+
+::
+
+   FAIL  equiv        2434 of 2434 registers' next states differ from the synthesised netlist
+   FAIL  rtl          2434 of 2440 registers' next states differ from the RTL
+   FAIL  slack        hold/shift/FF: -0.014552 ns, gate_enable to gate_enable_held_reg/D;
+                      336 of 4871 endpoints miss
+   FAIL  bench        0 of 10 items passed
+   ERROR record       runs/signoff.csv has no row for ctc_tile
+
+- equiv and rtl compared the scan netlist with one that has no scan. The configuration
+  now lists the scan ports and flops under [[inserted]], with scan_en held at 0.
+- The shift-mode hold misses were all from data inputs (a_data, b_data, gate_enable) into
+  D pins, whose hold is timed although the scan mux ignores them. The shift budgets gave
+  them a minimum of 0, where the functional mode gives 25 ps, the top's shortest wire from
+  the registers beside the tile that drive them in both modes. Shift now gives them 25 ps
+  too, and scan_in keeps 0.
+- The bench ran while the load port's RTL was being changed, so its runs saw a file between
+  two versions. It passed on the next run.
+
+tile-signoff-2
+==============
+
+The same layout, after those changes to the configuration and the shift constraints, with
+``--record``:
+
+::
+
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: bench_macs_per_cycle=32 synth_cells=26834 cell_area_um2=3644.6 power_mw=7.5134
+     setup_slack_ns=0.015357 hold_slack_ns=0.008375 timed_endpoints=9888 exceptions=2
+   SIGNOFF PASS ctc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+     levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-signoff-2
+   * - setup slack, worst of func and shift at SS, TT and FF
+     - +15.4 ps (scan_in[3] to b_held[1]_reg/SI)
+   * - hold slack
+     - +8.4 ps
+   * - IR drop, VDD and VSS, fed over the M6 pins
+     - 0.19% and 0.22% (limit 0.8%)
+   * - power at TT on the workload run
+     - 7.513 mW
+   * - DRC
+     - 0 markers beyond the 15 rules that stock blocks break too (deck on 36 of 64
+       windows)
+   * - LVS
+     - 7 of 7 (no device extraction in the kit)
+   * - coverage
+     - 100% of 347 lines and 114 branches
+   * - mutants
+     - 28 of 30 and 18 of 20 control
+   * - gate simulation
+     - 20 of 20
+
+The run took 28 minutes at -j 4. Figures are in runs/signoff.csv.
