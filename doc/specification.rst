@@ -612,8 +612,9 @@ Scan
 - Each tile has eight chains on its own scan ports, which the top takes to its ports
   scan_in and scan_out [8t+7:8t]. The tile has 2,434 flops after synthesis, about 305 for
   each chain.
-- The top has seven clk chains on bits [70:64] and one cfg_clk chain on bit 71. Of its 3,263
-  flops after synthesis, 3,189 are on clk, about 456 for each clk chain, and 74 on cfg_clk.
+- The top has seven clk chains on bits [70:64] and one cfg_clk chain on bit 71. Of its 3,265
+  flops after synthesis (top-synth-3), 3,191 are on clk, 455 or 456 for each clk chain, and
+  74 on cfg_clk.
 - No chain ends on the first stage of a synchronizer.
 - Shift mode runs both clocks at 10 ns with scan_en high. scan_en forces every tile's clock
   gate open.
@@ -871,8 +872,8 @@ sampled at least two destination cycles after their request, so the bound is saf
 Estimates
 =========
 
-The measured sizes come from the first synthesis of each level and the tile's first
-placement, in this project's ORFS runs. The design is never padded or cut to meet a size.
+The measured sizes come from the tile's first synthesis (tile-synth-1) and placement, and
+from the synthesis of the top's frozen RTL (top-synth-3), in this project's ORFS runs. The design is never padded or cut to meet a size.
 
 .. list-table:: Cells
    :header-rows: 1
@@ -890,12 +891,12 @@ placement, in this project's ORFS runs. The design is never padded or cut to mee
      - 75,000
    * - ctc_top, own cells
      - 14,000
-     - 19,865 (3,263 flops)
+     - 19,390 (3,265 flops), top-synth-3
      - 28,000
      - 42,000
    * - whole block
      - 214,000
-     - about 239,500
+     - about 239,000
      -
      -
 
@@ -903,7 +904,7 @@ The sign-off plan is the count in the specification's limits, and sign-off allow
 it.
 The tile has 26,431 cells once placed, since the buffers that ABC left are removed before
 its outline is sized.
-The top's own logic is 42% over the first estimate. The eight B pre-sum circuits of the
+The top's own logic is 39% over the first estimate. The eight B pre-sum circuits of the
 feeder take about 4,900 of its cells.
 
 .. list-table:: Area

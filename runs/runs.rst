@@ -4,7 +4,8 @@ Runs
 
 One row per run that decided something. Timing is the flow's own report at SS with 5% OCV
 and 35 ps setup uncertainty, with placement parasitics before routing and the flow's
-estimate after it. None of these figures is sign-off's.
+estimate after it. The rows named signoff are sign-off's own figures, the worst of every mode
+and corner with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +93,14 @@ estimate after it. None of these figures is sign-off's.
      -
      - 21,769 cells, 3,030 um2
 
+   * - top-synth-3
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 19,390 cells, 3,265 flops
    * - top-place-3
      - placement
      - -63.0
@@ -116,6 +125,39 @@ estimate after it. None of these figures is sign-off's.
      -
      -
      - 21,139 cells, 2,941 um2
+   * - top-cts-5
+     - clock tree
+     - +1.6
+     -
+     - -136.6
+     -
+     -
+     -
+   * - top-cts-6
+     - clock tree
+     - +2.0
+     -
+     - -0.2
+     -
+     -
+     - 5,083 hold buffers
+   * - tile-signoff-1
+     - sign-off, FAIL
+     - +15.4
+     - 0
+     - -14.6 (shift, FF)
+     -
+     - 0
+     - 3,645 um2
+   * - tile-signoff-2
+     - sign-off, PASS
+     - +15.4
+     - 0
+     - +8.4
+     -
+     - 0
+     - 3,645 um2
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
-(top-synth-1 to top-place-5).
+(top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 onwards), tile_signoff.rst.
+Sign-off's own figures are in signoff.csv.
