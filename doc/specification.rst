@@ -1237,3 +1237,11 @@ Checks outside the bench
      - congestion of the channel and margins at the top
    * - sign-off
      - function, timing in every mode, layout, power grid and IR at both levels
+
+RTL freeze
+==========
+
+The RTL is frozen at commit bea35d2. Both levels' layouts in runs/ from tile-signoff-2 and
+top-synth-3 onwards are built from it.
+Any later change to rtl/ needs a reason from a report, a review finding or a failing test,
+named in its commit message and in a run record.

@@ -90,3 +90,42 @@ in the flow's report after the tree, but hold repair needed 5,083 buffers for 2,
 endpoints, most of them ld_data inputs into the skid buffer (0 ps of minimum input delay
 against registers clocked up to about 50 ps after the mean) and scan inputs between
 registers on different branches. They are counted in the areas below.
+
+top-route-6 and top-final-6
+===========================
+
+The database of top-cts-6 through global and detailed routing, fill, extraction and GDS
+(``make top``, with the tile's GDS merged).
+
+- Global routing had no overflow on any layer (M2 15.9%, M3 11.2%, M4 15.5%, M5 8.6%,
+  M6 15.1%, M7 1.9% of capacity). Repair at global route took 14 minutes and left hold at
+  -10.5 ps on a_write_data[484]_reg/D, with 39 more hold buffers.
+- Detailed routing took 1 h 33 min on 8 threads, five passes:
+
+  ::
+
+     [INFO DRT-0199]   Number of violations = 10103.
+     [INFO DRT-0199]   Number of violations = 1431.
+     [INFO DRT-0199]   Number of violations = 823.
+     [INFO DRT-0199]   Number of violations = 23.
+     [INFO DRT-0199]   Number of violations = 0.
+
+  The first pass's 10,103 markers were mostly M2 end-of-line keep-outs and shorts, and
+  the first repair pass alone took 39 minutes.
+- 28,171 logic cells (4,031 um2 with taps) and 19 macros, 493,634 um of signal wire.
+
+The flow's final report, with its own extraction at the slow corner:
+
+::
+
+   tns max 0.00
+   worst slack max 1.80
+   clk period_min = 1174.20 fmax = 851.64
+   u_csr_port.request_in_reg/D (hold, cfg_clk)   -4.78   slack (VIOLATED)
+   b_data[12]_reg/D (hold, clk)                 -21.50   slack (VIOLATED)
+   Percentage drop  : 4.56 %
+
+Setup is met, by 1.8 ps. Hold misses by 21.5 ps on the feeder's broadcast register, whose
+clock comes through a gated branch with two delay buffers, and by 4.8 ps on the cfg side's
+request input. The flow's drop analysis feeds the grid over all its M9 straps and is not
+sign-off's, which feeds it at the bumps. No ECO has been run on this database yet.
