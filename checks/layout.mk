@@ -84,3 +84,24 @@ $(eval $(call layout_bad,tile_half_spef,\
 $(eval $(call layout_bad,top_view_no_insertion,\
   $(call layout_bad_input,checks/layout_bad/view_no_insertion.tcl,$(LAYOUT_TILE_RESULTS)/ctc_tile_slow.lib,$(LAYOUT_BAD)/views/ctc_tile_slow.lib),\
   $(call clock_tree,ctc_top,slow,$(LAYOUT_TOP_ODB),$(LAYOUT_TOP_SPEF),$(LAYOUT_BAD)/views),tile view))
+
+# CLOCK GATES
+# Every clock sink of the top's final database must hang under the same clock gate, or the clock pin, as in its
+# placed database, before the tree was built. The tree of top-cts-6 breaks this and stands as the bad input.
+HEADS_BUILD := build/clock_heads
+HEADS_TOP_BEFORE ?= $(LAYOUT_TOP_RESULTS)/3_place.odb
+HEADS_TOP_AFTER ?= $(LAYOUT_TOP_RESULTS)/6_final.odb
+
+clock_heads = mkdir -p $(HEADS_BUILD) && HEADS_DB=$(1) HEADS_OUT=$(2) openroad -no_init -no_splash -exit -threads 1 \
+  checks/clock_heads.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
+
+.PHONY: check-clock-gates-top
+check-clock-gates-top:
+	@$(call clock_heads,$(HEADS_TOP_BEFORE),$(HEADS_BUILD)/top_before.txt)
+	@$(call clock_heads,$(HEADS_TOP_AFTER),$(HEADS_BUILD)/top_after.txt)
+	@if diff $(HEADS_BUILD)/top_before.txt $(HEADS_BUILD)/top_after.txt > $(HEADS_BUILD)/top.diff; then \
+	  echo "PASS clock gates: every clock sink of $(HEADS_TOP_AFTER) keeps its branch head"; \
+	else \
+	  echo "FAIL clock gates: $$(grep -c '^>' $(HEADS_BUILD)/top.diff) sinks changed their branch head, first:"; \
+	  grep '^>' $(HEADS_BUILD)/top.diff | head -5; exit 1; \
+	fi

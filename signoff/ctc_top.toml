@@ -28,6 +28,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops before placement and stitches the chains after it"
 
+# REGISTER PORT
+# Every register is 16 bits wide, so the upper half of csr_wdata is read by nothing.
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the register map has no bit above 15; the port keeps 32 bits for the host's bus"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_reg", "request_reg", "reset_flag_reg", "reset_seen_reg"]
+reason = "the register handshake's request and acknowledge and the two reset-stretch flags, each one bit into a two-flop ctc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_csr_port.u_reset_sync.meta_reg"]
+reason = "the cfg_clk domain's reset pin, asynchronous, into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.u_pin_sync.meta_reg"]
+reason = "the clk domain's reset pin, asynchronous, into its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write_reg", "request_lost_reg", "request_data[*]_reg", "request_address[*]_reg"]
+to = ["u_registers.access_write_reg", "u_registers.access_lost_reg", "u_registers.access_data[*]_reg", "u_registers.access_address[*]_reg"]
+reason = "held by the cfg side while its request is high; the clk side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data[*]_reg"]
+to = ["csr_rdata[*]_reg"]
+reason = "held by the clk side while its acknowledge is high; the cfg side loads them only on the synchronized acknowledge"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ctc_top_func.sdc"]
