@@ -157,7 +157,32 @@ and corner with extracted parasitics.
      -
      - 0
      - 3,645 um2
+   * - top-route-6, top-final-6
+     - GDS
+     - +1.8
+     - 0
+     - -21.5
+     - 0
+     - 0
+     - 28,171 cells, 4,031 um2
+   * - top-cts-8
+     - clock tree, stopped
+     -
+     -
+     - -16.7
+     -
+     -
+     - RSZ-0060 at 6,999 hold buffers
+   * - top-signoff-1
+     - sign-off, FAIL
+     - +1.8 (flat)
+     - 0
+     - -21.5
+     -
+     - see record
+     -
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
-(top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 onwards), tile_signoff.rst.
+(top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 onwards), tile_signoff.rst, top_signoff.rst,
+flat_timing.rst and loop_report.rst.
 Sign-off's own figures are in signoff.csv.

@@ -129,3 +129,16 @@ Setup is met, by 1.8 ps. Hold misses by 21.5 ps on the feeder's broadcast regist
 clock comes through a gated branch with two delay buffers, and by 4.8 ps on the cfg side's
 request input. The flow's drop analysis feeds the grid over all its M9 straps and is not
 sign-off's, which feeds it at the bumps. No ECO has been run on this database yet.
+
+top-cts-7 to top-cts-9
+======================
+
+top-signoff-1 showed that the late-leaf and SRAM taps of top-cts-6 had moved clock sinks
+under other clock gates. The taps are now limited to branches with the same head.
+
+- top-cts-7: stopped once the taps showed the next problem. The ungated taps near the SRAMs
+  are far from the mean: 249 to 450 ps for a target of 428 ps.
+- top-cts-8: with delay buffers in front of each SRAM's clock pin as well, hold repair after
+  the tree stopped at its buffer limit (RSZ-0060 at 6,999 buffers, -16.7 ps left on the result
+  path). The SRAM pads were taken out again.
+- top-cts-9: the same tree with the corrected taps and no SRAM pads.

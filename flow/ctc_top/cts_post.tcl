@@ -19,7 +19,24 @@ if {![regexp $pattern $text -> ::tile_insertion]} {
   error "cts_post: no clock insertion delay in ctc_tile_slow.lib"
 }
 
-# Taps: every clock buffer output of the tree
+# The net at the head of a run of buffers: the clock pin's net, or a clock gate's output. A tap may only serve a
+# sink whose branch has the same head, or the sink would change clock gate.
+proc clock_head {net} {
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Taps: every clock buffer output of the tree, with the head of its branch
 proc clock_taps {} {
   set block [ord::get_db_block]
   set taps {}
@@ -29,9 +46,9 @@ proc clock_taps {} {
     }
     set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
     set box [$inst getBBox]
-    lappend taps [list [[$inst findITerm [get_property $output lib_pin_name]] getNet] \
-      [get_property $output arrival_max_rise] [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set net [[$inst findITerm [get_property $output lib_pin_name]] getNet]
+    lappend taps [list $net [get_property $output arrival_max_rise] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] [clock_head $net]]
   }
   if {[llength $taps] == 0} {
     error "cts_post: the clock tree has no buffers to tap"
@@ -39,6 +56,7 @@ proc clock_taps {} {
   return $taps
 }
 set taps [clock_taps]
+set clock_port_net [[$block findBTerm clk] getNet]
 
 # LATE LEAVES
 # The tree builder reaches a few small clusters far from the die's centre through long branches that its own
@@ -89,16 +107,20 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set old [[$inst findITerm A] getNet]
+  set head [clock_head $old]
   set best {}
   foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
-    if {$net eq [[$inst findITerm Y] getNet] || $net eq $old} {
+    lassign $tap net arrival tap_x tap_y tap_head
+    if {$net eq [[$inst findITerm Y] getNet] || $net eq $old || $tap_head ne $head} {
       continue
     }
     set cost [expr {abs($arrival - $target) + 2.0 * (abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
     if {$best eq {} || $cost < [lindex $best 1]} {
       set best [list $net $cost $arrival]
     }
+  }
+  if {$best eq {}} {
+    continue
   }
   [$inst findITerm A] disconnect
   [$inst findITerm A] connect [lindex $best 0]
@@ -123,7 +145,10 @@ foreach entry $::macro_clock_pins {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
   foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
+    lassign $tap net arrival tap_x tap_y tap_head
+    if {$tap_head ne $clock_port_net} {
+      continue
+    }
     set cost [expr {abs($arrival - $target) + 2.0 * (abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
     if {$best eq {} || $cost < [lindex $best 1]} {
       set best [list $net $cost $arrival]

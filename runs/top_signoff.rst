@@ -1,0 +1,46 @@
+===============
+Top: sign-off
+===============
+
+top-signoff-1
+=============
+
+The first full ``signoff run signoff/ctc_top.toml`` (-j 10, patience 3) on the layout of
+top-final-6, with the tile's views and GDS from tile-route-2 and the supply fed at the bumps
+of signoff/ctc_top.bumps.toml.
+
+::
+
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  equiv        68 of 3272 registers' next states differ from the synthesised netlist:
+                      b_valid_reg, g_tile[0].tile_rst_n_reg, g_tile[0].u_a_buffer.u_sram.write_reg
+   FAIL  gatesim      final/test=workload: BENCH FAIL workload, ERROR no csr_ack within 600
+                      cfg_clk cycles (address 00)
+   ERROR power        the workload test=workload fails on the final netlist
+   FAIL  slack        hold/func/FF: -0.015151 ns, a_write_data[297]_reg/QN to b_data[12]_reg/SI;
+                      123 of 10743 endpoints miss
+   FAIL  electrical   slew/func/SS: 164 pins over; worst clone14623/A 0.4602 ns (at most 0.32)
+   FAIL  clocks       slew/func/TT: 134.44 ps (at most 60), u_load_port.write_select[1]_reg/CLK
+   FAIL  structure    16 unread inputs: csr_wdata[16] to csr_wdata[31]
+   FAIL  crossings    64 crossings with no [[crossing]] entry
+
+Causes and what was done:
+
+- equiv, rtl, gatesim, power and ir share one cause. flow/ctc_top/cts_post.tcl chose taps for
+  the late leaves and the SRAM clock pins among every clock buffer of the tree, gated branches
+  included, so 78 clock sinks changed clock gate (check-clock-gates-top lists them). The
+  registers behind the reset stretch then never leave reset on the final netlist, and csr_ack
+  never comes. The script now takes a tap only from a branch with the same head (the clk pin
+  or the same clock gate), but the layout has not been rebuilt.
+- slack: hold misses by 21.5 ps at SS and on 123 endpoints at FF. No ECO stage has been run.
+- electrical and clocks: slew on repair clones and on the scan enable's net, and clock slew
+  behind the moved leaves.
+- structure and crossings were configuration: every register is 16 bits wide, so the upper
+  half of csr_wdata is read by nothing, and the register port's crossings had no entries.
+  Both are now listed, and ``--only structure,crossings`` passes.
+
+Every remaining miss stands in signoff/pending with its figure.
