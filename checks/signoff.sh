@@ -39,6 +39,7 @@ step flat-fails make --no-print-directory check-flat-fails
 step layout-tile make --no-print-directory layout-figures-tile clock-tree-tile
 step layout-top make --no-print-directory layout-figures-top clock-tree-top
 step layout-fails make --no-print-directory check-layout-fails
+step clock-gates make --no-print-directory check-clock-gates-top
 step floorplan make --no-print-directory check-floorplan-tile check-floorplan-top
 step floorplan-fails make --no-print-directory check-floorplan-fails
 

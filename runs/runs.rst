@@ -173,6 +173,14 @@ and corner with extracted parasitics.
      -
      -
      - RSZ-0060 at 6,999 hold buffers
+   * - top-cts-9
+     - clock tree
+     - +2.4
+     -
+     - -6.6
+     -
+     -
+     - 1,532 hold buffers
    * - top-signoff-1
      - sign-off, FAIL
      - +1.8 (flat)

@@ -141,4 +141,17 @@ under other clock gates. The taps are now limited to branches with the same head
 - top-cts-8: with delay buffers in front of each SRAM's clock pin as well, hold repair after
   the tree stopped at its buffer limit (RSZ-0060 at 6,999 buffers, -16.7 ps left on the result
   path). The SRAM pads were taken out again.
-- top-cts-9: the same tree with the corrected taps and no SRAM pads.
+- top-cts-9: the same tree with the corrected taps and no SRAM pads. The clock gate check
+  passes on its database (every clock sink keeps the branch head it had at placement), the
+  tiles are again within 9 ps of their target, and hold repair needed 1,532 buffers for
+  2,539 endpoints:
+
+  ::
+
+     PASS clock gates: every clock sink of .../4_cts.odb keeps its branch head
+     [INFO RSZ-0032] Inserted 1532 hold buffers.
+     worst slack max 2.41
+     worst slack min -6.57
+
+  It has not been routed. The SRAMs' clocks arrive 249 to 450 ps for a mean of 428 ps, so
+  the A SRAM to tile paths carry hold buffers.

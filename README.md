@@ -43,11 +43,11 @@ Closed:
 - RTL of both levels at full size, frozen at bea35d2; the bench's ten runs pass on RTL at both levels, with mutants and coverage above their bars.
 - Both levels placed on their designed floorplans within the trial's bound (tile +36.3 ps, top +24.4 ps).
 - The tile: routed, abstract written one corner per session, full sign-off PASS.
-- The project's own checks, each seen to fail on bad inputs: floorplan, scan shift simulation, four-state reset simulation, flat timing and loop report, Vt mix, utilization and channels, clock arrivals, clock gates at the top.
+- The project's own checks, each seen to fail on bad inputs: floorplan, scan shift simulation, four-state reset simulation, flat timing and loop report, Vt mix, utilization and channels, clock arrivals, and clock gates at the top (which fails on top-final-6 and passes on top-cts-9).
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
 Open (each sign-off miss is a row of signoff/pending with its figure):
-- The top's clock tree. The layout of top-final-6 moved 78 clock sinks under other clock gates, so equivalence, rtl, gate simulation, power and IR fail on it. flow/ctc_top/cts_post.tcl now keeps every tap within its branch's clock gate, but with that rule the tree builder's registers spread so far that hold repair ran out of buffers in one trial (top-cts-8); a tree of the project's own, or a better-balanced one, is the next step, then routing again.
+- The top's layout. top-final-6 moved 78 clock sinks under other clock gates, so equivalence, rtl, gate simulation, power and IR fail on it. flow/ctc_top/cts_post.tcl now keeps every tap within its branch's clock gate: its tree (top-cts-9) passes `make check-clock-gates-top`, with setup +2.4 ps, hold -6.6 ps and 1,532 hold buffers in the flow's report, but it has not been routed (about 1 h 40 min), so the top's sign-off must be run again on the new layout. The SRAMs' clocks there arrive 249 to 450 ps for a mean of 428 ps.
 - The top's hold: -21.5 ps at SS and 123 endpoints at FF on top-final-6, and 5,083 hold buffers after the tree; no ECO stage has been run.
 - The top's data and clock slew: 164 pins over 0.32 ns at SS, and 83 clock pins over 60 ps at TT.
 - `make signoff` has not been run from a clean checkout, so its duration is not measured.
