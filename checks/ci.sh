@@ -10,20 +10,7 @@ passed=0
 failed=0
 failures=""
 
-# $1 name, rest the command; the log goes to build/ci/NAME.log
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)"
-    echo pass > "$LOGS/$name.result"
-  else
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-    tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
-    echo fail > "$LOGS/$name.result"
-  fi
-}
+source checks/step.sh
 
 cases_unchanged() {
   make --no-print-directory cases PYTHON="$PYTHON" && git diff --exit-code --stat -- tests/cases \

@@ -7,17 +7,8 @@ mkdir -p "$LOGS"
 start_all=$SECONDS
 failed=""
 
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    echo "FAIL $name ($((SECONDS - start)) s), see $LOGS/$name.log"
-    failed="$failed $name"
-  fi
-}
+source checks/step.sh
+rm -f "$LOGS"/*.result
 
 # LAYOUT
 step tile make --no-print-directory tile-abstract
@@ -44,6 +35,11 @@ step floorplan make --no-print-directory check-floorplan-tile check-floorplan-to
 step floorplan-fails make --no-print-directory check-floorplan-fails
 
 echo "make signoff took $((SECONDS - start_all)) s"
+for result in "$LOGS"/*.result; do
+  if [ "$(cat "$result")" != pass ]; then
+    failed="$failed $(basename "$result" .result)"
+  fi
+done
 if [ -n "$failed" ]; then
   echo "failed:$failed"
   exit 1
