@@ -16,6 +16,9 @@ of signoff/ctc_top.bumps.toml.
    PASS  mutants      2 of 2 items passed
    PASS  routing      6 of 6 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed (deck on 226 of 1,128 windows)
+   PASS  levels       1 of 1 items passed
+   PASS  goals        1 of 1 items passed
    FAIL  equiv        68 of 3272 registers' next states differ from the synthesised netlist:
                       b_valid_reg, g_tile[0].tile_rst_n_reg, g_tile[0].u_a_buffer.u_sram.write_reg
    FAIL  gatesim      final/test=workload: BENCH FAIL workload, ERROR no csr_ack within 600
@@ -42,5 +45,15 @@ Causes and what was done:
 - structure and crossings were configuration: every register is 16 bits wide, so the upper
   half of csr_wdata is read by nothing, and the register port's crossings had no entries.
   Both are now listed, and ``--only structure,crossings`` passes.
+
+The run took 52 minutes at -j 10, most of it in the rule deck (3,109 s). Its verdict:
+
+::
+
+   figures: bench_macs_per_cycle=32 synth_cells=19148 cell_area_um2=3647.3
+     wire_length_um=4.9293e+05 setup_slack_ns=0.001798 hold_slack_ns=-0.021501
+     timed_endpoints=21956 exceptions=14 excepted_endpoints=256
+   SIGNOFF FAIL ctc_top (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure,
+     crossings, power, ir, slack, clocks, electrical
 
 Every remaining miss stands in signoff/pending with its figure.

@@ -20,6 +20,7 @@ Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own 
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | tile +15.4 ps (sign-off, every mode and corner); top +1.8 ps (flat timing of the whole hierarchy) | tile-signoff-2, `make flat-timing` on top-final-6 |
 | hold | slack >= 0 | tile +8.4 ps (sign-off); top -21.5 ps at SS and -15.2 ps at FF, 123 endpoints at FF (sign-off) | tile-signoff-2, top-signoff-1 |
+| DRC, LVS, routing | no marker beyond a stock block's | tile and top pass (top deck on 226 of 1,128 windows) | tile-signoff-2, top-signoff-1 |
 | accumulate loop, each tile instance at SS | slack >= 0 | 248.1 ps in all eight | runs/loop_report.rst |
 | throughput | >= 31.9 complex MACs per cycle | 32.000 | bench run `test=workload` |
 | tile cells | 50,000 planned, at most 75,000 | 26,834 in the final synthesis, 27,455 in the first | tile-signoff-2, tile-synth-1 |
