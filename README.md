@@ -14,7 +14,7 @@ The routed tile (76.8 x 77.0 um, M1 to M6, run `tile-route-2`) is in doc/images/
 
 The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS on the layout of `tile-route-2` (run `tile-signoff-2`, recorded at commit 1d1d2da).
 The top is routed to GDS on the frozen RTL (runs `top-route-6`, `top-final-6`) and its first full sign-off run (`top-signoff-1`) has been made, but that layout is **not equivalent to the RTL**: the clock tree script moved 78 clock sinks under other clock gates. The script is corrected, and the top's tree, routing and GDS must be rebuilt. So the block as a whole is **not signed off**.
-Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own figures are in runs/signoff.csv. The figures below come from the commits up to a8ecab1 and the one that last changed this README; runs/ describes each run.
+Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own figures are in runs/signoff.csv. The figures below come from the commits up to 0ed8e19; runs/ describes each run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own 
 | mutants caught | 85% of 30, 70% of 20 control | tile 28/30 and 18/20, top 28/30 and 19/20 | tile-signoff-2, top-signoff-1 |
 | coverage | 90% lines and branches | tile 100%/100%, top 99.1%/98.5% | tile-signoff-2, top-signoff-1 |
 | four-state reset | no unknown control output after reset | none in 729 clk and 85 cfg_clk samples | `make check-xcheck` |
-| CI | green, about 20 minutes | 13 of 13 steps in 21 minutes in a fresh clone with an empty HOME | `bash .ci/run` at 1d1d2da |
+| CI | green, about 20 minutes | 13 of 13 steps in 21 minutes in a fresh clone with an empty HOME, at 1d1d2da and again at bff0444 | `bash .ci/run` |
 
 ## Closed and open
 
