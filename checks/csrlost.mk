@@ -3,7 +3,7 @@
 # interface in which an access is lost to a reset of the clk domain. It stands in for sign-off's gate simulation
 # of test reset_clk on the final netlist, whose simulator takes csr_req a cfg_clk cycle late there (runs/top_eco.rst).
 CSRLOST_BUILD := build/csrlost
-CSRLOST_TOP_NETLIST ?= build/ctc_top/results/asap7/ctc_top/eco/6_final.v
+CSRLOST_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 CSRLOST_TILE_NETLIST ?= build/ctc_tile/results/asap7/ctc_tile/base/6_final.v
 
 csr_lost = $(PYTHON) checks/csrlost/csr_lost.py --netlist $(1) --block $(CSRLOST_TILE_NETLIST) \

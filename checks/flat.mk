@@ -9,7 +9,7 @@ FLAT_LOOP_BLOCKS := u_real_accumulate u_imag_accumulate
 # INPUTS
 # Both levels' final results. FLAT_DEVELOPMENT=1 names the development mode, which times a netlist written from a
 # copy of the top's placed database, with no top parasitics, and keeps its results apart in build/flat/dev.
-FLAT_TOP_RESULTS ?= build/ctc_top/results/asap7/ctc_top/eco
+FLAT_TOP_RESULTS ?= $(TOP_FINAL)
 FLAT_TOP_PLACED ?= build/ctc_top/results/asap7/ctc_top/base/3_place.odb
 FLAT_TILE_RESULTS ?= build/ctc_tile/results/asap7/ctc_tile/base
 TILE_NETLIST ?= $(FLAT_TILE_RESULTS)/6_final.v

@@ -6,7 +6,7 @@ LAYOUT_TIMEOUT := 1800
 
 # Final databases of each level. A placed one may stand in, with LAYOUT_TOP_SPEF=placement for estimated parasitics.
 LAYOUT_TILE_RESULTS ?= build/ctc_tile/results/asap7/ctc_tile/base
-LAYOUT_TOP_RESULTS ?= build/ctc_top/results/asap7/ctc_top/eco
+LAYOUT_TOP_RESULTS ?= $(TOP_FINAL)
 LAYOUT_TOP_PLACED ?= build/ctc_top/results/asap7/ctc_top/base/3_place.odb
 LAYOUT_TILE_ODB ?= $(LAYOUT_TILE_RESULTS)/6_final.odb
 LAYOUT_TILE_SPEF ?= $(LAYOUT_TILE_RESULTS)/6_final.spef

@@ -4,7 +4,7 @@ SCAN_BUILD := build/scan
 
 # Final netlists of each level, which other netlists may replace
 SCAN_TILE_NETLIST ?= build/ctc_tile/results/asap7/ctc_tile/base/6_final.v
-SCAN_TOP_NETLIST ?= build/ctc_top/results/asap7/ctc_top/eco/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 SCAN_MAX_FLOPS ?= 500
 SCAN_SYNC_FIRST ?= *.meta_reg
 SCAN_JOBS ?= 4

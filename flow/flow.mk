@@ -112,7 +112,8 @@ TOP_NETLIST_INPUTS = $(call flow_value,ctc_top,VERILOG_FILES) flow/scripts/synth
 TOP_FLOORPLAN_INPUTS = $(TILE_STAMPS)/abstract.hash constraints/ctc_top_func.sdc flow/ctc_top/rc.tcl \
   flow/scripts/rc.tcl flow/ctc_top/layout.tcl flow/ctc_top/floorplan.tcl flow/ctc_top/macros.tcl flow/ctc_top/pdn.tcl \
   flow/ctc_top/pins.tcl flow/ctc_top/port_control.tcl flow/scripts/scan_swap.tcl flow/scripts/pin_util.tcl
-TOP_PLACE_INPUTS = flow/ctc_top/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl flow/scripts/report_placed.tcl
+TOP_PLACE_INPUTS = flow/ctc_top/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
+  flow/scripts/report_placed.tcl
 TOP_CTS_INPUTS = flow/ctc_top/cts_pre.tcl flow/ctc_top/cts_post.tcl flow/ctc_top/clock_trunk.tcl flow/scripts/post_cts.tcl
 TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/ctc_top/eco_settings.tcl
 
@@ -123,6 +124,8 @@ $(eval $(call flow_hash,ctc_top,cts,place,$$(TOP_CTS_INPUTS)))
 $(eval $(call flow_hash,ctc_top,route,cts,))
 $(eval $(call flow_hash,ctc_top,final,route,))
 $(eval $(call flow_hash,ctc_top,eco,final,$$(TOP_ECO_INPUTS)))
+$(eval $(call flow_hash,ctc_top,eco2,eco,))
+$(eval $(call flow_hash,ctc_top,eco3,eco2,))
 
 $(TOP_STAMPS)/netlist.done: $(TOP_STAMPS)/netlist.hash
 	$(call flow_orfs,ctc_top,do-yosys-canonicalize)
@@ -156,17 +159,32 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 	$(call flow_orfs,ctc_top,do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
 	@touch $@
 
-# The ECO mends the routed top in flow variant eco, from the base variant's final database and parasitics, and
-# ORFS's final report and GDS stages then run there unchanged. eco/6_final.* is the top's layout.
-TOP_ECO_RUN = run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-  ECO_IN=../base/6_final.odb ECO_IN_SDC=../base/6_final.sdc ECO_SPEF=$(CURDIR)/build/ctc_top/results/asap7/ctc_top/base/6_final.spef \
-  ECO_SETTINGS=$(CURDIR)/flow/ctc_top/eco_settings.tcl ECO_EXTRACT_TCL=$(CURDIR)/flow/scripts/eco_extract.tcl \
-  ECO_SUMMARY=$(CURDIR)/build/ctc_top/reports/asap7/ctc_top/eco/eco_summary.txt
+# The ECO mends the routed top in rounds, each in a flow variant of its own: round 1 in eco from the base variant's
+# final database and parasitics, round N in ecoN from round N-1's. ORFS's final report (which extracts the round's
+# layout) runs in each; the GDS only in the last, whose 6_final.* is the top's layout (TOP_FINAL).
+TOP_RESULTS := build/ctc_top/results/asap7/ctc_top
+TOP_REPORTS := build/ctc_top/reports/asap7/ctc_top
+TOP_FINAL := $(TOP_RESULTS)/eco3
+# $(call top_eco,VARIANT,ROUND,INPUT VARIANT)
+top_eco = mkdir -p $(TOP_REPORTS)/$(1) && \
+  $(call flow_orfs,ctc_top,run FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+    ECO_IN=../$(3)/6_final.odb ECO_IN_SDC=../$(3)/6_final.sdc ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/$(3)/6_final.spef \
+    ECO_FIRST_ROUND=$(2) ECO_LAST_ROUND=$(2) ECO_SETTINGS=$(CURDIR)/flow/ctc_top/eco_settings.tcl \
+    ECO_EXTRACT_TCL=$(CURDIR)/flow/scripts/eco_extract.tcl \
+    ECO_SUMMARY=$(CURDIR)/$(TOP_REPORTS)/$(1)/eco_summary.txt) && \
+  $(call flow_orfs,ctc_top,FLOW_VARIANT=$(1) do-6_final.sdc do-6_report)
+
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done
-	mkdir -p build/ctc_top/reports/asap7/ctc_top/eco
-	$(call flow_orfs,ctc_top,$(TOP_ECO_RUN))
-	$(call flow_orfs,ctc_top,FLOW_VARIANT=eco do-6_final.sdc do-6_report)
-	$(call flow_orfs,ctc_top,FLOW_VARIANT=eco do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
+	$(call top_eco,eco,1,base)
+	@touch $@
+
+$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.hash $(TOP_STAMPS)/eco.done
+	$(call top_eco,eco2,2,eco)
+	@touch $@
+
+$(TOP_STAMPS)/eco3.done: $(TOP_STAMPS)/eco3.hash $(TOP_STAMPS)/eco2.done
+	$(call top_eco,eco3,3,eco2)
+	$(call flow_orfs,ctc_top,FLOW_VARIANT=eco3 do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
 	@touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top
@@ -176,7 +194,7 @@ top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
-top: $(TOP_STAMPS)/eco.done
+top: $(TOP_STAMPS)/eco3.done
 
 # CHECKS
 # A placed level's constraints in every mode, and its placement, macros and supplies: $(call flow_check,LEVEL,MODE,SDC)

@@ -5,20 +5,25 @@ set eco_clock_slew 50.0
 set eco_clock_step 40.0
 set eco_clock_radius 10.0
 set eco_clock_buffer BUFx12f_ASAP7_75t_L
-# Margins of repair_design (percent of the limits) and of repair_timing (ps)
+# Margins of repair_design and of the slew repeaters (percent of the limits) and of repair_timing (ps). Liberty's slew
+# limit is 320 ps; the slew repeaters are eco_slew_buffer.
 set eco_slew_margin 10
+set eco_slew_limit 320.0
+set eco_slew_buffer BUFx6f_ASAP7_75t_L
 set eco_cap_margin 10
 set eco_setup_margin 5.0
 set eco_hold_margin 8.0
 # Rounds at most; a round runs only while a figure above is still missed. The detailed route of a round takes
 # 70 to 80 minutes here (its initial pass reroutes every net). Round 1 leaves hold misses where the clock buffers it
 # adds and the new nets were timed without wires; round 2 repairs on round 1's extraction.
-set eco_rounds 2
+set eco_rounds 3
 # The core grid's via stack from its M2 rails to its M5 straps, lowest first, as pdngen names it
 set eco_rail_stack {VIA23_1_3_36_36 VIA34_1_2_58_52 VIA45_1_2_58_58}
-# Port registers of clk ahead of their mean by more than eco_port_early (ps, at the slow corner) get buffers in front
-# of their clock pins until within eco_port_target, at most so many; sign-off's bar is 5% of the period, 58.8 ps
+# Leaves with a port register of clk ahead of the port registers' mean by more than eco_port_early (ps, at the slow
+# corner) get buffers in front of their registers until within eco_port_target, at most eco_port_max_stages; port
+# registers more than eco_port_late after it move up their branch. Sign-off's bar is 5% of the period, 58.8 ps.
 set eco_port_early 40.0
+set eco_port_late 40.0
 set eco_port_target 30.0
 set eco_port_buffer BUFx4_ASAP7_75t_L
 set eco_port_max_stages 8

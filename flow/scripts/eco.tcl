@@ -6,24 +6,22 @@
 #   - long clock wires: a clock net with a sink slower than eco_clock_slew (at the slow corner; the wire dominates,
 #     so the typical corner is within 5% of it) gets a buffer for each cluster of its sinks, and repeaters along any
 #     run longer than eco_clock_step;
-#   - signal slew and capacitance, by repair_design;
+#   - port skew: early leaves get buffers in front of their registers, late port registers move up their branch;
+#   - signal slew: a repeater on each net with a pin near the limit, then repair_design for capacitance;
 #   - setup, then hold, by repair_timing.
 # Unchanged nets keep their extracted parasitics, and changed ones are timed without their wires until the round
-# extracts again; the margins allow for that. A round places only new
-# and resized cells, destroys the wires of nets whose pins changed or moved, routes them again (incremental global
-# route, then detailed route) and extracts the whole level. A detailed route costs 20 to 40 minutes here, so a
-# further round runs only while something is still missed, up to eco_rounds. Each state's figures go to
-# ECO_SUMMARY, one line a figure.
+# extracts again; the margins allow for that. A round places only new and resized cells, destroys the wires of nets
+# whose pins changed or moved, routes them again (incremental global route, then detailed route) and extracts the
+# whole level. A detailed route costs 70 to 80 minutes here, so a further round runs only while something is still
+# missed, up to eco_rounds. Each state's figures go to ECO_SUMMARY, one line a figure.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) $::env(ECO_IN_SDC)
 # The flow leaves scan_en free so that shift paths get hold repair, and its SDC then times scan_en as a clk input
 # into the cfg_clk domain (top-eco-9 round 1: -150 ps on max_delay paths to cfg_clk SE pins, after repair had buffered
 # scan_en). Sign-off's modes hold scan_en constant, and scan paths are timed through SI in either, so the ECO reads
-# the functional-mode SDC.
+# the functional-mode SDC (eco_constrain, once the parasitics are read).
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::clock_tree_built 1
-read_sdc $::env(CTC_SDC)
-set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -45,6 +43,16 @@ proc eco_read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  eco_constrain
+}
+
+# The SDC's port budgets count from the register nearest the clock's mean arrival (at_mean_arrival), which it picks
+# as it is read. So it is read once the parasitics are, and again after every change to the clock tree. (Read before
+# the parasitics, as up to round 2, it took a reference register 21 ps later at FF than sign-off's: the ECO saw +7.9 ps
+# of hold from ld_valid where sign-off saw -13.7.)
+proc eco_constrain {} {
+  read_sdc $::env(CTC_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # Extracts a database written by the round in another session (flow/scripts/eco_extract.tcl), and reads the result
@@ -120,6 +128,8 @@ proc eco_report {label} {
   puts $summary "$label clock_slew_worst_ps [format %.1f $worst]"
   puts $summary "$label clock_pins_over $over"
   puts $summary "$label clock_nets_over [llength $nets]"
+  lassign [eco_port_spread] registers mean first last
+  puts $summary "$label port_spread_ps [format {%.1f %.1f} [expr {$first - $mean}] [expr {$last - $mean}]]"
   puts $summary "$label instances [llength [[ord::get_db_block] getInsts]]"
   flush $summary
 }
@@ -425,53 +435,46 @@ proc eco_via_top_half {via} {
 }
 
 # PORT SKEW
-# Sign-off bars the spread of the clock arrival over the port registers of clk (those that an input port reaches
-# through buffers and inverters alone, or that drive an output port so). The reset and load-port cluster beside
-# ld_ready hangs on an early leaf (top-final-9: 140 ps before the port registers' mean at SS), so the port registers
-# of a leaf net that are more than eco_port_early ahead of the mean get buffers in front of their clock pins until
-# the first of them is within eco_port_target of it.
+# Sign-off bars, at every corner, the distance of each port register's clock arrival from the mean over the port
+# registers of clk (5% of the period, 58.8 ps). Port registers are those on a timing path from an input port or to an
+# output port, through any logic, clock gates aside. Up to round 2 the step counted only those reached through
+# buffers alone (605 of sign-off's 683), and the reset decode registers beside ld_ready, which gate ld_ready and
+# res_valid, stayed 98 ps early. Now:
+#   - a leaf net with a port register more than eco_port_early ahead of the mean gets buffers in front of all its
+#     register and clock gate pins (its buffers' inputs aside), until its first port register is within
+#     eco_port_target of the mean, so that paths within the leaf keep their timing;
+#   - a port register more than eco_port_late after the mean moves up its branch, through buffers only and never
+#     onto a clock gate's output or a port's net, to the first net whose driver is within eco_port_target of the mean,
+#     or to the highest such net.
 proc eco_buffer_like {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
+# Clock pins of the port registers of clk
 proc eco_port_registers {} {
-  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
   set registers [dict create]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    if {[$bterm getIoType] eq "INPUT"} {
-      set todo [list $net]
-      while {[llength $todo] > 0} {
-        set net [lindex $todo 0]
-        set todo [lrange $todo 1 end]
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          if {[eco_buffer_like $inst]} {
-            foreach output [$inst getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend todo [$output getNet]
-              }
-            }
-          } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
-            dict set registers [$inst getName] $inst
-          }
-        }
-      }
-    } else {
-      set driver [eco_driver $net]
-      while {$driver ne "" && [eco_buffer_like [$driver getInst]]} {
-        set input [[$driver getInst] findITerm A]
-        set driver [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "" : [eco_driver [$input getNet]]}]
-      }
-      if {$driver ne "" && [[$driver getInst] findITerm CLK] ne "NULL"} {
-        dict set registers [[$driver getInst] getName] [$driver getInst]
-      }
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [eco_clock_source $clock] eq "clk"} {
+      dict set registers [$inst getName] $clock
     }
   }
   return [dict values $registers]
@@ -506,53 +509,147 @@ proc eco_clock_arrival {iterm} {
   return [get_property [get_pins [eco_iterm_name $iterm]] arrival_max_rise]
 }
 
-proc eco_port_skew {} {
-  global eco_port_early eco_port_target eco_port_buffer eco_port_max_stages
-  set registers {}
-  foreach inst [eco_port_registers] {
-    set clock [$inst findITerm CLK]
-    if {[eco_clock_source $clock] eq "clk"} {
-      lappend registers $clock
-    }
-  }
+# The port registers' clock pins, their mean arrival, and the earliest and latest (at the slow corner)
+proc eco_port_spread {} {
+  set registers [eco_port_registers]
   if {[llength $registers] == 0} {
     error "eco: no port register of clk found"
   }
-  set total 0.0
-  foreach clock $registers {
-    set total [expr {$total + [eco_clock_arrival $clock]}]
-  }
-  set mean [expr {$total / [llength $registers]}]
+  set arrivals [lmap clock $registers {eco_clock_arrival $clock}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list $registers $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc eco_port_skew {} {
+  global eco_port_early eco_port_late eco_port_target eco_port_buffer eco_port_max_stages
+  lassign [eco_port_spread] registers mean
   set early [dict create]
+  set late {}
   foreach clock $registers {
-    if {[eco_clock_arrival $clock] < $mean - $eco_port_early} {
+    set arrival [eco_clock_arrival $clock]
+    if {$arrival < $mean - $eco_port_early} {
       dict lappend early [[$clock getNet] getName] $clock
+    } elseif {$arrival > $mean + $eco_port_late} {
+      lappend late $clock
     }
   }
-  # Only the early port registers move: the rest of their leaf (the reset decode that gates ld_ready and
-  # res_valid) keeps its early clock, which the output budgets count on.
   set added 0
-  dict for {net_name clocks} $early {
-    set pins [lmap clock $clocks {get_pins [eco_iterm_name $clock]}]
-    set first_clock [lindex $clocks 0]
+  dict for {net_name port_clocks} $early {
+    set loads {}
+    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+      if {[$iterm isInputSignal] && ![eco_buffer_like [$iterm getInst]]} {
+        lappend loads $iterm
+      }
+    }
+    set pins [lmap iterm $loads {get_pins [eco_iterm_name $iterm]}]
+    # The head of the chain of new buffers: at first a port register's clock pin, then the newest buffer's input
+    set head [lindex $port_clocks 0]
     for {set stage 0} {$stage < $eco_port_max_stages} {incr stage} {
-      set first [tcl::mathfunc::min {*}[lmap clock $clocks {eco_clock_arrival $clock}]]
+      set first [tcl::mathfunc::min {*}[lmap clock $port_clocks {eco_clock_arrival $clock}]]
       if {$first >= $mean - $eco_port_target} {
         break
       }
       set name [eco_new_name eco_portbuf]
       insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $eco_port_buffer \
         -buffer_name $name -net_name ${name}_net
-      set buffer [eco_driver [$first_clock getNet]]
+      set buffer [eco_driver [$head getNet]]
       if {$buffer eq "" || ![string match ${name}* [[$buffer getInst] getName]]} {
-        error "eco: no new buffer drives [eco_iterm_name $first_clock]"
+        error "eco: no new buffer drives [eco_iterm_name $head]"
       }
-      set first_clock [[$buffer getInst] findITerm A]
-      set pins [get_pins [eco_iterm_name $first_clock]]
+      set head [[$buffer getInst] findITerm A]
+      set pins [get_pins [eco_iterm_name $head]]
       incr added
     }
   }
-  return [list [llength $registers] [format %.1f $mean] [dict size $early] $added]
+  set moved 0
+  foreach clock $late {
+    set net [$clock getNet]
+    set target ""
+    while {1} {
+      set driver [eco_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set up [[[$driver getInst] findITerm A] getNet]
+      if {$up eq "NULL" || [llength [$up getBTerms]] > 0} {
+        break
+      }
+      set up_driver [eco_driver $up]
+      if {$up_driver eq "" || ![regexp {^BUF} [[[$up_driver getInst] getMaster] getName]]} {
+        break
+      }
+      set target $up
+      if {[eco_clock_arrival $up_driver] <= $mean + $eco_port_target} {
+        break
+      }
+      set net $up
+    }
+    if {$target ne ""} {
+      $clock disconnect
+      $clock connect $target
+      incr moved
+    }
+  }
+  return [list [llength $registers] [format %.1f $mean] [dict size $early] $added [llength $late] $moved]
+}
+
+# SIGNAL SLEW
+# repair_design times nets with extracted parasitics by wire load models (EST-0027), and leaves long wires over the
+# limit (top-eco-9 round 2: 14 pins over at SS, the worst 0.363 ns, none of them mended by it). A net with a pin over
+# the limit less eco_slew_margin percent gets a repeater halfway between its driver and the centre of its loads,
+# driving all its loads. The limit is Liberty's; the stricter one is set only to list the pins, and Liberty's is set
+# back after.
+proc eco_slew_repeaters {} {
+  global eco_slew_margin eco_slew_buffer eco_slew_limit
+  set_max_transition [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $eco_slew_limit [current_design]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "eco: no pin $name in the slew report"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+      }
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unparsed line of the slew report: $line"
+    }
+  }
+  set added 0
+  dict for {name net} $nets {
+    set driver [eco_driver $net]
+    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [eco_iterm_name $iterm]]
+        lassign [eco_centre $iterm] lx ly
+        set x [expr {$x + $lx}]
+        set y [expr {$y + $ly}]
+      }
+    }
+    if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [eco_centre $driver] dx dy
+    set n [llength $loads]
+    set location [list [expr {($dx + $x / $n) / 2.0}] [expr {($dy + $y / $n) / 2.0}]]
+    set buffer_name [eco_new_name eco_slewbuf]
+    insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell $eco_slew_buffer -location $location \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    incr added
+  }
+  return [list [dict size $nets] $added]
 }
 
 proc eco_clean {} {
@@ -564,7 +661,10 @@ proc eco_clean {} {
     }
   }
   lassign [eco_slow_clock_nets] nets over worst
-  return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && $over == 0}]
+  global eco_port_early eco_port_late
+  lassign [eco_port_spread] registers mean first last
+  return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 && $over == 0 &&
+    $first >= $mean - $eco_port_early && $last <= $mean + $eco_port_late}]
 }
 
 # START
@@ -583,9 +683,14 @@ foreach net_name {VDD VSS} {
 flush $summary
 
 # Each round mends what is left, routes the changed nets and extracts again, until all is met or the rounds end.
-# ECO_FIRST_ROUND continues from a database that an earlier round wrote (6_0_eco_roundN.odb, with its SPEF).
+# ECO_FIRST_ROUND continues from a database that an earlier round wrote (6_0_eco_roundN.odb, with its SPEF), and
+# ECO_LAST_ROUND stops early, so that each round can run in a flow variant of its own.
 set first_round [expr {[env_var_exists_and_non_empty ECO_FIRST_ROUND] ? $::env(ECO_FIRST_ROUND) : 1}]
-for {set round $first_round} {$round <= $eco_rounds && ![eco_clean]} {incr round} {
+set last_round $eco_rounds
+if {[env_var_exists_and_non_empty ECO_LAST_ROUND]} {
+  set last_round [expr {min($::env(ECO_LAST_ROUND), $eco_rounds)}]
+}
+for {set round $first_round} {$round <= $last_round && ![eco_clean]} {incr round} {
   set label round$round
   set snapshot [eco_snapshot]
   global_route -start_incremental
@@ -595,11 +700,20 @@ for {set round $first_round} {$round <= $eco_rounds && ![eco_clean]} {incr round
     incr clock_buffers [eco_split_clock_net $net_name]
   }
   puts $summary "$label clock_buffers_added $clock_buffers"
-  lassign [eco_port_skew] port_registers port_mean early_nets port_buffers
+  lassign [eco_port_skew] port_registers port_mean early_nets port_buffers late_registers port_moved
   puts $summary "$label port_registers $port_registers"
   puts $summary "$label port_mean_ps $port_mean"
   puts $summary "$label port_early_nets $early_nets"
   puts $summary "$label port_buffers_added $port_buffers"
+  puts $summary "$label port_late_registers $late_registers"
+  puts $summary "$label port_registers_moved $port_moved"
+  eco_constrain
+  lassign [eco_port_spread] registers mean first last
+  puts $summary "$label port_spread_ps [format {%.1f %.1f} [expr {$first - $mean}] [expr {$last - $mean}]]"
+  lassign [eco_slew_repeaters] slew_nets slew_buffers
+  puts $summary "$label slew_nets $slew_nets"
+  puts $summary "$label slew_buffers_added $slew_buffers"
+  flush $summary
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
