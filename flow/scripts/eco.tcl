@@ -595,61 +595,76 @@ proc eco_port_skew {} {
 
 # SIGNAL SLEW
 # repair_design times nets with extracted parasitics by wire load models (EST-0027), and leaves long wires over the
-# limit (top-eco-9 round 2: 14 pins over at SS, the worst 0.363 ns, none of them mended by it). A net with a pin over
-# the limit less eco_slew_margin percent gets a repeater halfway between its driver and the centre of its loads,
-# driving all its loads. The limit is Liberty's; the stricter one is set only to list the pins, and Liberty's is set
-# back after.
-proc eco_slew_repeaters {} {
-  global eco_slew_margin eco_slew_buffer eco_slew_limit
-  set_max_transition [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
+# limit (top-eco-9 round 2: 14 pins over at SS, the worst 0.363 ns, none of them mended by it). Each pin over the
+# limit less eco_slew_repeater_margin percent is mended on its own (unchanged nets are timed on their extraction,
+# as sign-off times them, so the margin is small):
+#   - a load pin gets a repeater halfway between its net's driver and itself, driving it alone;
+#   - a driver pin (its load too large) gets a buffer beside it that takes over all its loads.
+# A repeater for all the loads of a net at their centre, as tried first, left broadcast nets such as b_data and
+# rst_n with 4 ns of slew at the tiles' pins (1,091 pins over). The stricter limit is set only to list the pins, and
+# Liberty's limit is set back after.
+proc eco_slew_pins {} {
+  global eco_slew_repeater_margin eco_slew_limit
+  set_max_transition [expr {$eco_slew_limit * (1.0 - $eco_slew_repeater_margin / 100.0)}] [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
   set_max_transition $eco_slew_limit [current_design]
-  set nets [dict create]
+  set pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
         error "eco: no pin $name in the slew report"
       }
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        lappend pins $iterm
       }
     } elseif {[string match *VIOLATED* $line]} {
       error "eco: unparsed line of the slew report: $line"
     }
   }
+  return $pins
+}
+
+proc eco_slew_repeaters {} {
+  global eco_slew_buffer
+  set iterms [eco_slew_pins]
   set added 0
-  dict for {name net} $nets {
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
     set driver [eco_driver $net]
-    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+    if {$driver eq ""} {
       continue
     }
-    set loads {}
-    set x 0.0
-    set y 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [eco_iterm_name $iterm]]
-        lassign [eco_centre $iterm] lx ly
-        set x [expr {$x + $lx}]
-        set y [expr {$y + $ly}]
+    set net_pins [get_pins [eco_iterm_name $driver]]
+    set name [eco_new_name eco_slewbuf]
+    if {[$iterm isOutputSignal]} {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins [eco_iterm_name $load]]
+        }
       }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      insert_buffer -net [get_nets -of_objects $net_pins] -load_pins $loads -buffer_cell $eco_slew_buffer \
+        -location [eco_centre $iterm] -buffer_name $name -net_name ${name}_net
+    } else {
+      lassign [eco_centre $driver] dx dy
+      lassign [eco_centre $iterm] lx ly
+      insert_buffer -net [get_nets -of_objects $net_pins] -load_pins [get_pins [eco_iterm_name $iterm]] \
+        -buffer_cell $eco_slew_buffer -location [list [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]] \
+        -buffer_name $name -net_name ${name}_net
     }
-    if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    lassign [eco_centre $driver] dx dy
-    set n [llength $loads]
-    set location [list [expr {($dx + $x / $n) / 2.0}] [expr {($dy + $y / $n) / 2.0}]]
-    set buffer_name [eco_new_name eco_slewbuf]
-    insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell $eco_slew_buffer -location $location \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
     incr added
   }
-  return [list [dict size $nets] $added]
+  return [list [llength $iterms] $added]
 }
 
 proc eco_clean {} {
@@ -711,7 +726,7 @@ for {set round $first_round} {$round <= $last_round && ![eco_clean]} {incr round
   lassign [eco_port_spread] registers mean first last
   puts $summary "$label port_spread_ps [format {%.1f %.1f} [expr {$first - $mean}] [expr {$last - $mean}]]"
   lassign [eco_slew_repeaters] slew_nets slew_buffers
-  puts $summary "$label slew_nets $slew_nets"
+  puts $summary "$label slew_pins $slew_nets"
   puts $summary "$label slew_buffers_added $slew_buffers"
   flush $summary
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
