@@ -162,3 +162,47 @@ Round 2 meets setup everywhere and hold at SS. Moving pin_valid_reg's clock late
 from ld_valid 13.7 ps short of hold at FF, and the port skew now comes from the reset decode
 registers of the same leaf, as top-signoff-2's record expected: the next ECO round should delay
 the whole leaf (and add hold buffers on ld_valid), then route and sign off.
+
+Sign-off on round 2 found the ECO's own port and hold figures off from its own: the SDC picks the
+register that its port budgets count from (at_mean_arrival) as it is read, and the ECO read it
+before the parasitics, so it took a reference register 21 ps later at FF than sign-off's and saw
++7.9 ps of hold from ld_valid where sign-off saw -13.7 ps. Read after the parasitics, on round 2's
+database, the ECO sees -14.3 ps. Its port-skew step also counted only the registers that reach a
+port through buffers alone (605 of sign-off's 683).
+
+top-eco-9, round 3
+==================
+
+flow/scripts/eco.tcl of e5a282d and ba5392f (flow variant eco3), from round 2's layout. The
+round:
+
+- reads the SDC after the parasitics, and again after its clock edits;
+- counts as port registers all registers on a timing path from an input or to an output port
+  (clock gates aside), which gives sign-off's 683 and the two first stages of the reset
+  synchronisers;
+- delays an early leaf whole: buffers in front of all its register and clock gate pins, so that
+  paths inside the leaf keep their timing (the reset decode beside ld_ready: 2 leaves, 6 buffers);
+- moves each port register more than 40 ps after the mean up its branch, through buffers only
+  and never onto a clock gate's output, to the first net whose driver is within 30 ps of the mean
+  or to the highest one (14 registers: the north_data and entry_address registers behind the
+  result path's and load port's delayed branches);
+- mends slew pin by pin, since repair_design times extracted nets by wire load models and left
+  round 2's 14 pins as they were.
+
+Three tries of the slew step did not serve, and were stopped or discarded:
+
+- First try, from 6_0_eco_round2.odb and its SPEF: a repeater at the centre of the loads of every
+  net with a pin within 10% of the limit, driving all its loads (308 nets). Detailed routing took
+  about 2 h 20 min (24,485 markers after the first pass, 0 after the fifteenth). The extraction
+  then showed b_data and rst_n at the tiles' pins with up to 4.0 ns of slew (1,091 pins over,
+  setup -1,149 ps at SS): a broadcast net's loads lie far apart, and one repeater at their centre
+  drove them all. The layout was discarded. (A debugger attached to the session, to write the
+  database had the route ended with markers, garbled its command, and the session stopped with
+  an error after writing its results.)
+- Second try, from round 2's final database: a repeater for each pin within 3% of the limit
+  (978 pins). Stopped before routing.
+- Third try: within 0.5% (876 pins). Stopped before routing: the margin was set as a limit on the
+  whole design, and so caught the tiles' input pins, whose views allow more than the cells'
+  320 ps.
+- The round that was kept mends only the pins over their own limits: 14 pins, a repeater halfway
+  to each load pin and a buffer beside each overloaded driver.

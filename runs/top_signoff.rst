@@ -102,3 +102,34 @@ What the next run of the top needs, from these figures:
   alone (pin_valid_reg), so round 2 will likely still miss. Delaying the whole leaf by about
   100 ps would leave res_valid +58 ps and ld_ready +127 ps of output setup at SS (this run's
   +158 ps and +227 ps less 100), and reset_state[2]_reg to the A SRAM write registers about 0..
+
+top-signoff-3
+=============
+
+``signoff run signoff/ctc_top.toml -D variant=eco2 -j 6 --record --out build/so/top_full3``
+(signoff 1.6d), on the layout of top-eco-9 round 2 (flow variant eco2), with the pending rows of
+slack, electrical and clocks restated on round 2's figures and the gatesim row kept. It took
+about 80 minutes beside the ECO's round 3, 75 of them in the rule deck.
+
+::
+
+   PASS  bench (14 of 14), coverage, mutants (2 of 2; survivors 15, 24 and 91 as before)
+   PASS  lock, size, structure, design, equiv, crossings, placement, grid, parasitics, corners
+   PASS  constrained, exceptions, sdc, power (127.6 mW at TT on the workload), macros, lvs,
+         routing, rtl, levels, goals
+   PASS  ir           drop 1.62% on VDD, 1.73% on VSS (at most 2.2%)
+   PASS  drc          3 of 3 items passed (deck on 226 of 1,128 windows)
+   OPEN  gatesim      19 of 20: final/test=reset_clk, the 'tool:' row, failing as before
+   OPEN  slack        32 of 36: setup met in every mode and corner (+8.4 ps at SS); hold
+                      -5.4 ps at TT (1 endpoint) and -13.7 ps at FF (13), ld_valid to
+                      u_load_port.pin_valid_reg/D, in both modes
+   OPEN  electrical   7 of 13: slew, 14 pins over at SS (worst 0.3625 ns,
+                      u_result_path.north_data[3][30]_reg/D), 1 at TT and FF (place8179/A)
+   OPEN  clocks       13 of 16: port skew of clk 0.104 ns at SS (reset_state[2]_reg/CLK at
+                      0.4356, mean 0.5395, 12 of 683 over), 0.0756 at TT (9), 0.0647 at FF (8)
+   SIGNOFF OPEN ctc_top (not signed off): 25 passed; open: gatesim, slack, clocks, electrical
+
+Every check passes on round 2's layout but the four open rows. Its figures are in
+runs/signoff.csv (cell area 4,058.7 um2, wire 510,299 um, setup +0.008408 ns, hold
+-0.013683 ns). A run of gatesim alone on the same layout earlier in the session
+(build/so/top_gatesim_retry) failed the same item in the same way, so the 'tool:' row stands.

@@ -5,12 +5,9 @@ set eco_clock_slew 50.0
 set eco_clock_step 40.0
 set eco_clock_radius 10.0
 set eco_clock_buffer BUFx12f_ASAP7_75t_L
-# Margins of repair_design and of the slew repeaters (percent of the limits) and of repair_timing (ps). Liberty's slew
-# limit is 320 ps; the slew repeaters are eco_slew_buffer. At a margin of 10%, 308 pins got repeaters (top-eco-9
-# round 3, first try); sign-off saw 14 over the limit.
+# Margins of repair_design (percent of the limits) and of repair_timing (ps). The slew repeaters, for pins over their
+# limits, are eco_slew_buffer.
 set eco_slew_margin 10
-set eco_slew_repeater_margin 3
-set eco_slew_limit 320.0
 set eco_slew_buffer BUFx6f_ASAP7_75t_L
 set eco_cap_margin 10
 set eco_setup_margin 5.0

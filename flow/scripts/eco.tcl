@@ -234,7 +234,9 @@ proc eco_route {snapshot label} {
   puts $summary "$label route_violations $violations"
   flush $summary
   if {$violations != 0} {
-    error "eco: $violations routing violations after $label"
+    # Kept, so that the violations can be read and the route continued without repeating the round
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_${label}_violations.odb
+    error "eco: $violations routing violations after $label, database in 6_0_eco_${label}_violations.odb"
   }
 }
 
@@ -595,21 +597,17 @@ proc eco_port_skew {} {
 
 # SIGNAL SLEW
 # repair_design times nets with extracted parasitics by wire load models (EST-0027), and leaves long wires over the
-# limit (top-eco-9 round 2: 14 pins over at SS, the worst 0.363 ns, none of them mended by it). Each pin over the
-# limit less eco_slew_repeater_margin percent is mended on its own (unchanged nets are timed on their extraction,
-# as sign-off times them, so the margin is small):
+# limit (top-eco-9 round 2: 14 pins over at SS, the worst 0.363 ns, none of them mended by it). Each pin over its
+# limit is mended on its own (unchanged nets are timed on their extraction, as sign-off times them):
 #   - a load pin gets a repeater halfway between its net's driver and itself, driving it alone;
 #   - a driver pin (its load too large) gets a buffer beside it that takes over all its loads.
 # A repeater for all the loads of a net at their centre, as tried first, left broadcast nets such as b_data and
-# rst_n with 4 ns of slew at the tiles' pins (1,091 pins over). The stricter limit is set only to list the pins, and
-# Liberty's limit is set back after.
+# rst_n with 4 ns of slew at the tiles' pins (1,091 pins over). A margin, tried as a stricter limit on the whole
+# design, also caught the tiles' input pins, whose views allow more than the cells' 320 ps (876 pins within 0.5%).
 proc eco_slew_pins {} {
-  global eco_slew_repeater_margin eco_slew_limit
-  set_max_transition [expr {$eco_slew_limit * (1.0 - $eco_slew_repeater_margin / 100.0)}] [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set_max_transition $eco_slew_limit [current_design]
   set pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
