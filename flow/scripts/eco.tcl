@@ -19,7 +19,7 @@ load_design $::env(ECO_IN) $::env(ECO_IN_SDC)
 # The flow leaves scan_en free so that shift paths get hold repair, and its SDC then times scan_en as a clk input
 # into the cfg_clk domain (top-eco-9 round 1: -150 ps on max_delay paths to cfg_clk SE pins, after repair had buffered
 # scan_en). Sign-off's modes hold scan_en constant, and scan paths are timed through SI in either, so the ECO reads
-# the functional-mode SDC (eco_constrain, once the parasitics are read).
+# the functional-mode SDC (eco_constrain, once the first parasitics are read).
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::clock_tree_built 1
 source $::env(FASTROUTE_TCL)
@@ -43,13 +43,15 @@ proc eco_read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  eco_constrain
 }
 
 # The SDC's port budgets count from the register nearest the clock's mean arrival (at_mean_arrival), which it picks
-# as it is read. So it is read once the parasitics are, and again after every change to the clock tree. (Read before
-# the parasitics, as up to round 2, it took a reference register 21 ps later at FF than sign-off's: the ECO saw +7.9 ps
-# of hold from ld_valid where sign-off saw -13.7.)
+# as it is read. So it is read once the first parasitics are. (Read before them, as up to round 2, it took a reference
+# register 21 ps later at FF than sign-off's: the ECO saw +7.9 ps of hold from ld_valid where sign-off saw -13.7.)
+# It is read only once: an input delay with a reference pin can't be replaced in OpenSTA, so a second reading adds
+# delays beside the first, and round 3, which read it again after its clock edits and after its extraction, ended
+# with corrupted command names ("invalid command name cement") once its results were written. Later figures of the
+# session keep the first reference register; sign-off picks its own on the final layout.
 proc eco_constrain {} {
   read_sdc $::env(CTC_SDC)
   set_propagated_clock [all_clocks]
@@ -688,6 +690,7 @@ if {[env_var_exists_and_non_empty ECO_SPEF]} {
 } else {
   eco_extract $::env(RESULTS_DIR)/$::env(ECO_IN) eco_0
 }
+eco_constrain
 eco_report routed
 remove_fillers
 foreach net_name {VDD VSS} {
@@ -720,7 +723,6 @@ for {set round $first_round} {$round <= $last_round && ![eco_clean]} {incr round
   puts $summary "$label port_buffers_added $port_buffers"
   puts $summary "$label port_late_registers $late_registers"
   puts $summary "$label port_registers_moved $port_moved"
-  eco_constrain
   lassign [eco_port_spread] registers mean first last
   puts $summary "$label port_spread_ps [format {%.1f %.1f} [expr {$first - $mean}] [expr {$last - $mean}]]"
   lassign [eco_slew_repeaters] slew_nets slew_buffers
