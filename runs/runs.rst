@@ -213,6 +213,38 @@ and corner with extracted parasitics.
      -
      - see record
      -
+   * - top-eco-9 round 2
+     - ECO, routed
+     - 8.4
+     -
+     - -20.3
+     -
+     - 0
+     -
+   * - top-signoff-3
+     - sign-off of round 2, OPEN
+     - 8.4
+     - 0.0
+     - -13.7
+     -
+     - pass
+     - 4,058.7 um2 cells
+   * - top-eco-9 round 3
+     - ECO, routed
+     - 0.25
+     -
+     - -4.1
+     -
+     - 0
+     - 33,640 logic cells, 4,070.8 um2
+   * - top-eco3-check
+     - sign-off checks of round 3
+     - 0.25
+     -
+     - -4.1
+     -
+     - not run
+     -
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

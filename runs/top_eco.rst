@@ -206,3 +206,72 @@ Three tries of the slew step did not serve, and were stopped or discarded:
   320 ps.
 - The round that was kept mends only the pins over their own limits: 14 pins, a repeater halfway
   to each load pin and a buffer beside each overloaded driver.
+
+The round kept (flow/scripts/eco.tcl of ba5392f with the slew step mending pins over their own
+limits, as in 9a6f656; started from round 2's 6_final.odb, 6_final.sdc and 6_final.spef, as
+``make top``'s eco3 stage does; build/logs/top_eco3.log). Its summary
+(build/ctc_top/reports/asap7/ctc_top/eco3/eco_summary.txt), "routed" being round 2 timed with the
+SDC read after the parasitics, and port spread in ps from the mean at the slow corner:
+
+::
+
+   routed slow setup_ps 8.41          round3 port_registers 684
+   routed slow hold_ps 7.15           round3 port_early_nets 2, port_buffers_added 6
+   routed fast hold_ps -14.31         round3 port_late_registers 14, port_registers_moved 14
+   routed slew_violations 14          round3 slew_pins 14, slew_buffers_added 14
+   routed port_spread_ps -107.8 89.0  round3 cells_placed 167, rerouted_nets 319
+                                      round3 route_violations 0
+   round3 slow setup_ps 0.25          round3 fast hold_ps -4.11
+   round3 slow hold_ps 10.73          round3 slew_violations 5
+   round3 clock_slew_worst_ps 119.5   round3 clock_pins_over 12
+   round3 port_spread_ps -30.3 56.4
+
+- The "routed" hold at FF, -14.3 ps, is within 0.6 ps of sign-off's -13.7 ps on round 2: read
+  after the parasitics, the SDC picks sign-off's reference register.
+- Detailed routing took about 70 minutes on 8 threads (1,716, 147, 126, 3 and 0 markers).
+- That session read the SDC again after its clock edits and after its extraction, and ended with
+  an error ("invalid command name cement") once all its results were written, as the first try
+  had. A second reading adds input delays beside those with a reference pin (signoff's
+  sdc.tcl keeps them, since OpenSTA can't replace them); the committed eco.tcl (9a6f656) reads the
+  SDC once.
+- ORFS's final report and GDS then ran in flow variant eco3 (supply drop fed over every M9 strap
+  1.34%).
+
+Sign-off on round 3 (``-D variant=eco3 --only slack,clocks,electrical,equiv,routing,lvs``, -j 6,
+build/so/top_eco3_check):
+
+::
+
+   PASS  equiv        6 of 6
+   PASS  lvs          7 of 7
+   PASS  routing      6 of 6
+   OPEN  slack        34 of 36: setup met in every mode and corner; hold/func/FF -0.004105 ns,
+                      g_tile[1].u_tile/out_data[0] to u_result_path.north_data[1][0]_reg/D,
+                      9 of 10743 endpoints, 0.0182 ns in all (the same in shift)
+   OPEN  electrical   11 of 13: slew/func/SS 5 pins over, worst eco_slewbuf_1121151/A 0.3449 ns,
+                      place8681/Y 0.3301 ns (at most 0.32); TT and FF pass
+   OPEN  clocks       14 of 16: port skew passes at every corner; clock slew at TT 111.91 ps
+                      (at most 60) at bank_write_address[14]_reg/CLK, 10 of 3265 pins over
+
+Round 3 mends the port skew, the hold from ld_valid and nine of the fourteen slew pins, and leaves
+three new misses, each from one of its own steps:
+
+- the port registers moved up their branch hang at the end of long wires from the higher net,
+  so their clock slew at TT is up to 112 ps; a moved register needs a buffer of its own near it,
+  or a net whose driver is near;
+- the registers moved earlier capture the tiles' out_data 4.1 ps short of hold at FF, since the
+  repair timed the changed clock nets without wires;
+- five pins still miss slew where a repeater halfway along leaves the first half too long.
+
+A second run with the pending rows restated on these figures (``--only`` lock, size,
+structure, design, crossings, placement, grid, parasitics, electrical, slack, corners, clocks,
+constrained, exceptions, sdc, power, macros, gatesim and ir; -j 4, build/so/top_eco3_rest) passes
+15 checks, among them ir (drop 1.63% on VDD, 1.74% on VSS) and power (127.6 mW at TT on the
+workload); slack, clocks and electrical are open on their rows, and gatesim fails
+final/test=reset_clk as on rounds 1 and 2 (the 'tool:' row). ``make check-csr-lost``,
+``check-clock-gates-top``, ``check-scan-top`` (72 chains shift), ``layout-figures-top``,
+``clock-tree-top``, ``flat-timing`` and ``loop-report`` (248.1 ps in all eight tiles) pass on
+round 3; flat timing reads hold -11.5 ps at FF on paths across the tiles' edges
+(runs/flat_timing.rst). The rule deck on round 3 was started last and is not part of this record.
+
+The pending rows give these figures; the next round (round 4) should continue from round 3.
