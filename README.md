@@ -15,7 +15,7 @@ The routed tile (76.8 x 77.0 um, M1 to M6, run `tile-route-2`) is in doc/images/
 The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS on the layout of `tile-route-2` (run `tile-signoff-2`, recorded at commit 1d1d2da).
 The top is **not signed off**. Its layout holds the corrected clock tree (`top-cts-9`), routed clean (`top-route-9`, `top-final-9`) and mended by three rounds of the ECO stage (`top-eco-9`, flow variants eco, eco2 and eco3).
 The full sign-off of round 2 (`top-signoff-3`, recorded) is SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, routing, equivalence with the synthesised netlist and the RTL, bench, coverage, mutants, power and IR; open are hold at TT and FF (-13.7 ps, ld_valid into one register), slew on 14 pins, the port skew of clk (104 ps against 58.8), and gate simulation of one run through a fault of its simulator (a 'tool:' row, with an own event-driven check standing in).
-Round 3 (eco3) is the layout that signoff/ctc_top.toml names. Sign-off's checks run on it so far (top-eco3-check and a second run of 19 checks) pass equivalence, LVS, routing, placement, grid, macros, power, IR (1.63%/1.74%), constraints and port skew, and leave three smaller misses: hold -4.1 ps at FF on 9 endpoints, slew on 5 pins at SS, and clock slew up to 112 ps at TT on the 10 clock pins that the round moved (runs/top_eco.rst); its rule deck and a full recorded run have not been run yet.
+Round 3 (eco3) is the layout that signoff/ctc_top.toml names. Sign-off's checks run on it so far (top-eco3-check and a second run of 19 checks) pass equivalence, LVS, routing, placement, grid, macros, power, IR (1.63%/1.74%), constraints and port skew, and leave three smaller misses: hold -4.1 ps at FF on 9 endpoints, slew on 5 pins at SS, and clock slew up to 112 ps at TT on the 10 clock pins that the round moved (runs/top_eco.rst); its rule deck was started, ran 55 minutes without finishing and was stopped, and it has no recorded full sign-off run yet.
 Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own figures are in runs/signoff.csv. The figures below come from the commits up to 9a6f656; runs/ describes each run.
 
 | target | specification | measured | source |
