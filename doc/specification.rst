@@ -1170,7 +1170,9 @@ between beats and res_ready high at random, with the A beats shuffled when A is 
        after. Every register is checked for its reset value after each reset.
        reset_traffic then runs again. Last, six rst_n pulses fall while every tile is inside
        a reduction of bank_hold, a few cycles later in the group each time. No stray result
-       may appear, and the next job must be exact.
+       may appear, and the next job must be exact. Four more such pulses are each followed by
+       a job programmed and started in the first register accesses after the reset, which
+       must also be exact.
    * - reset_cfg
      - cfg_rst_n alone while the reset_traffic job runs, with a read requested (performed
        again, results flowing during the reset), a write requested or acknowledged (its

@@ -899,7 +899,8 @@
     // RESET OF A BUSY ARRAY
     // rst_n falls while every tile is inside a reduction, a few cycles later in the group each round, so that
     // finished reductions are still on their way through the tiles. None of them may leave on res_ after the
-    // reset, and the next job, which finds the A buffers as they were, must be exact.
+    // reset, and the next job, which finds the A buffers as they were, must be exact. The last rounds program
+    // and start that job as the first register accesses after the reset instead of waiting.
     task automatic reset_busy_array();
       logic [31:0] errors_expected;
       load_case("bank_hold");
@@ -926,6 +927,24 @@
       start_job();
       push_b();
       finish_job(32'h0);
+
+      // next job at once
+      for (int round = 0; round < 4; round++) begin
+        program_job();
+        expect_case_results();
+        start_job();
+        push_b();
+        while (expected_queue.size() > job_results - TILES * (3 + round))
+          @(posedge clk);
+        wait_clk(4 * round + 1);
+        reset_clk_domain(8.0 * clk_period_ns + 0.3);
+        check_first_beat_after_reset(errors_expected);
+        program_job();
+        expect_case_results();
+        start_job();
+        push_b();
+        finish_job(errors_expected);
+      end
     endtask
 
     // RESET OF THE CFG SIDE
