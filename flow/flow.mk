@@ -126,6 +126,8 @@ $(eval $(call flow_hash,ctc_top,final,route,))
 $(eval $(call flow_hash,ctc_top,eco,final,$$(TOP_ECO_INPUTS)))
 $(eval $(call flow_hash,ctc_top,eco2,eco,))
 $(eval $(call flow_hash,ctc_top,eco3,eco2,))
+$(eval $(call flow_hash,ctc_top,eco4,eco3,))
+$(eval $(call flow_hash,ctc_top,eco5,eco4,))
 
 $(TOP_STAMPS)/netlist.done: $(TOP_STAMPS)/netlist.hash
 	$(call flow_orfs,ctc_top,do-yosys-canonicalize)
@@ -164,10 +166,10 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 # layout) runs in each; the GDS only in the last, whose 6_final.* is the top's layout (TOP_FINAL).
 TOP_RESULTS := build/ctc_top/results/asap7/ctc_top
 TOP_REPORTS := build/ctc_top/reports/asap7/ctc_top
-TOP_FINAL := $(TOP_RESULTS)/eco3
+TOP_FINAL := $(TOP_RESULTS)/eco5
 # $(call top_eco,VARIANT,ROUND,INPUT VARIANT)
-top_eco = mkdir -p $(TOP_REPORTS)/$(1) && \
-  $(call flow_orfs,ctc_top,run FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+top_eco = mkdir -p $(TOP_REPORTS)/$(1) && cp flow/scripts/eco.tcl $(TOP_REPORTS)/$(1)/eco.tcl && \
+  $(call flow_orfs,ctc_top,run FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/$(TOP_REPORTS)/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
     ECO_IN=../$(3)/6_final.odb ECO_IN_SDC=../$(3)/6_final.sdc ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/$(3)/6_final.spef \
     ECO_FIRST_ROUND=$(2) ECO_LAST_ROUND=$(2) ECO_SETTINGS=$(CURDIR)/flow/ctc_top/eco_settings.tcl \
     ECO_EXTRACT_TCL=$(CURDIR)/flow/scripts/eco_extract.tcl \
@@ -184,7 +186,15 @@ $(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.hash $(TOP_STAMPS)/eco.done
 
 $(TOP_STAMPS)/eco3.done: $(TOP_STAMPS)/eco3.hash $(TOP_STAMPS)/eco2.done
 	$(call top_eco,eco3,3,eco2)
-	$(call flow_orfs,ctc_top,FLOW_VARIANT=eco3 do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
+	@touch $@
+
+$(TOP_STAMPS)/eco4.done: $(TOP_STAMPS)/eco4.hash $(TOP_STAMPS)/eco3.done
+	$(call top_eco,eco4,4,eco3)
+	@touch $@
+
+$(TOP_STAMPS)/eco5.done: $(TOP_STAMPS)/eco5.hash $(TOP_STAMPS)/eco4.done
+	$(call top_eco,eco5,5,eco4)
+	$(call flow_orfs,ctc_top,FLOW_VARIANT=eco5 do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
 	@touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top
@@ -194,7 +204,7 @@ top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
-top: $(TOP_STAMPS)/eco3.done
+top: $(TOP_STAMPS)/eco5.done
 
 # CHECKS
 # A placed level's constraints in every mode, and its placement, macros and supplies: $(call flow_check,LEVEL,MODE,SDC)

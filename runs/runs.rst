@@ -246,6 +246,31 @@ and corner with extracted parasitics.
      - not run
      -
 
+   * - top-eco-9 round 4
+     - ECO, routed
+     - 0.61
+     -
+     - -6.35
+     -
+     - 0
+     -
+   * - top-eco4-check
+     - sign-off checks of round 4
+     - 0.61
+     -
+     - -6.3
+     -
+     - not run
+     -
+   * - top-eco-9 round 5
+     - ECO, routed
+     - 0.07
+     -
+     - 6.96
+     -
+     - 0
+     -
+
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the
 checks on its layout), tile_signoff.rst, top_signoff.rst, flat_timing.rst and loop_report.rst.

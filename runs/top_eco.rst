@@ -274,4 +274,124 @@ final/test=reset_clk as on rounds 1 and 2 (the 'tool:' row). ``make check-csr-lo
 round 3; flat timing reads hold -11.5 ps at FF on paths across the tiles' edges
 (runs/flat_timing.rst). The rule deck on round 3 was started last and is not part of this record.
 
-The pending rows give these figures; the next round (round 4) should continue from round 3.
+Round 4 continued from round 3.
+
+top-eco-9, round 4
+==================
+
+flow/scripts/eco.tcl with eco_extracted_round 4 (flow variant eco4), from round 3's 6_final.odb
+and 6_final.spef. Round 3's hold repair had timed its changed clock nets without wires, so this
+round repairs hold first, on round 3's extraction, and only then edits clocks and slew:
+
+- hold repair at a margin of 8 ps (86 buffers; ECO view -4.11 ps at FF before, +8.02 after);
+- the port step, which found one late register and no target for it;
+- for each cluster of clock sinks over 50 ps at SS and more than 10 um from its driver, a copy of
+  the driver (BUFx12f) fed from the driver's input, placed at most 40 um short of the cluster
+  unless that point lies over a macro (8 copies);
+- for each of the 5 slew pins, its driver upsized (BUFx2 to BUFx12f, INVx4 to INVx11).
+
+Two tries stopped before routing. In the first, repair_design after the hold repair stopped
+with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin '_28426_/Y' and net
+'_11656_' ... found route to 1 pins, expected 2``. The second ended and restarted the
+incremental route between the two and stopped the same way. A bare repair_design on round 3's
+database passes, and one after a hold repair stops, so the hold repair leaves its nets' global
+routes behind. The kept round runs no resizer repair after its edits.
+
+The round routed clean (863, 129, 116 and then 0 markers, about 70 minutes). Its summary
+(build/ctc_top/reports/asap7/ctc_top/eco4/eco_summary.txt), ECO view at SS unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 3
+     - round 4
+   * - setup (ps)
+     - 0.25
+     - 0.61
+   * - hold at FF (ps)
+     - -4.11
+     - -6.35
+   * - slew pins over
+     - 5
+     - 1
+   * - clock pins over 50 ps, worst (ps)
+     - 12, 119.5
+     - 9, 100.8
+   * - port spread from the mean (ps)
+     - -30.3, +56.4
+     - -30.7, +58.8
+
+The session then stopped on ``invalid command name "(RESULTS_DIR)/5_route.sdc"`` after all its
+results were written, as round 3's had ("cement"). Both times eco.tcl had been changed while
+the round ran: this round's comments at 06:27 (the round ran from 06:14 to 07:29), and round 3's
+by commit 49534a0 at 04:05 (it ended at 04:12). OpenROAD reads a script as it runs it, so the
+commands after the round loop came from shifted offsets. The SDC read twice, named as the cause
+in 9a6f656, was not it. Later rounds run a copy of the script taken at their start. ORFS's final report and GDS were then run outside the make stage, in flow variant eco4.
+
+Sign-off on round 4 (``-D variant=eco4 --only slack,clocks,electrical``, -j 6,
+build/so/top_eco4_check):
+
+::
+
+   OPEN  electrical   slew/func/SS: 1 pins over; worst place7241/Y 0.3263 ns (at most 0.32)
+   OPEN  slack        hold/func/FF: -0.006349 ns, g_tile[1].u_tile/out_data[53] to
+                      u_result_path.north_data[1][53]_reg/D; 28 of 10743 endpoints miss
+   OPEN  clocks       slew/func/TT: 96.026 ps (at most 60), bank_write_address[14]_reg/CLK;
+                      7 of 3265 pins over; port skew passes at every corner
+
+The upsized drivers cleared the five slew pins. The copies did not serve:
+
+- the copies for the far clusters (entry_address, bank_write_address) all fell beside their
+  drivers, because the point on the way lay over a macro, so the wire to the cluster stayed as
+  long as before (86 to 101 ps at SS);
+- the copy of the buffer under clock gate _33346_'s output loaded the gate's weak ICGx1 output,
+  and the whole branch came about 15 to 30 ps later in the ECO's view (north_data[1][37] from
+  under +30 to +58.8 ps). Its north_data registers then capture the tiles' out_data later,
+  hence the hold misses at FF, and the branch reaches the edge of the port skew bar.
+
+Round 5 continued from round 4.
+
+top-eco-9, round 5
+==================
+
+flow/scripts/eco.tcl with eco_unfold_round 5 (flow variant eco5), from round 4's 6_final.odb and
+6_final.spef, running a copy of the script taken at its start:
+
+- each of round 4's 8 driver copies removed, and a buffer put at its loads instead, fed from the
+  original driver's net (so the ICG output is loaded by one buffer, as before round 4);
+- the port step skipped (round 4's spread stands);
+- the one slew pin's driver upsized;
+- hold repair last, on round 4's extraction.
+
+The round routed clean (604, 125, 110, 1 and then 0 markers) and its final report and GDS were
+written. Its summary (build/ctc_top/reports/asap7/ctc_top/eco5/eco_summary.txt), ECO view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 4
+     - round 5
+   * - setup at SS (ps)
+     - 0.61
+     - 0.07
+   * - hold at SS / FF (ps)
+     - / -6.35
+     - +3.99 / +6.96
+   * - slew and capacitance pins over
+     - 1, 0
+     - 0, 0
+   * - clock pins over 50 ps, worst (ps)
+     - 9, 100.8
+     - 2, 56.4 (the SRAM write registers, which passed the 60 ps bar at TT before)
+   * - port spread from the mean (ps)
+     - -30.7, +58.8
+     - -31.0, +55.8
+
+The ECO's view of the port spread reads about 8 ps above sign-off's (round 3: ECO 56.4 + 30.3,
+sign-off 48.4). Sign-off's checks on round 5 were started and did not finish: the machine that
+held the round's databases was replaced and its build folder was lost. Round 5's figures above
+are the ECO's own; none of round 5's layout has been judged by sign-off. ``make top`` rebuilds
+the rounds as flow variants eco to eco5 with the committed script, and that rebuild, not the
+databases above, is what sign-off will judge.

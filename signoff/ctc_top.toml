@@ -4,9 +4,9 @@ design = "designs/ctc_top.json"
 # The top holds eight tile netlists under its own, and its tools take several times a block's.
 patience = 3
 
-# The layout is the last ECO round's flow variant (eco3); -D variant=NAME judges another one while working.
+# The layout is the last ECO round's flow variant (eco5); -D variant=NAME judges another one while working.
 [vars]
-variant = "eco3"
+variant = "eco5"
 
 [files]
 synth = "build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v"

@@ -15,7 +15,7 @@ set eco_hold_margin 8.0
 # Rounds at most; a round runs only while a figure above is still missed. The detailed route of a round takes
 # 70 to 80 minutes here (its initial pass reroutes every net). Round 1 leaves hold misses where the clock buffers it
 # adds and the new nets were timed without wires; round 2 repairs on round 1's extraction.
-set eco_rounds 3
+set eco_rounds 5
 # The core grid's via stack from its M2 rails to its M5 straps, lowest first, as pdngen names it
 set eco_rail_stack {VIA23_1_3_36_36 VIA34_1_2_58_52 VIA45_1_2_58_58}
 # Leaves with a port register of clk ahead of the port registers' mean by more than eco_port_early (ps, at the slow
@@ -26,3 +26,11 @@ set eco_port_late 40.0
 set eco_port_target 30.0
 set eco_port_buffer BUFx4_ASAP7_75t_L
 set eco_port_max_stages 8
+# From this round on, hold is repaired and port skew and clock slew are judged on the last extraction, before edits
+# leave nets unextracted (round 3's hold repair timed its changed clock nets without wires: -4.1 ps at FF after it);
+# far clock sinks get a copy of their driver, and slew drivers are upsized to these sizes
+set eco_extracted_round 4
+set eco_slew_upsize_buffer BUFx12f
+set eco_slew_upsize_inverter INVx11
+# From this round on, round 4's driver copies become buffers at their loads, and hold repair comes last
+set eco_unfold_round 5

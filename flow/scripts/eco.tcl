@@ -1,7 +1,8 @@
 # ECO on a routed level: the last violations are mended on the routed database, as a stage of its own.
 # It reads the final database and its extracted parasitics, and writes 6_1_fill.odb of another flow variant, from
 # which ORFS's final report and GDS stages run unchanged.
-# Its settings are in the Tcl file ECO_SETTINGS.
+# Its settings are in the Tcl file ECO_SETTINGS. OpenROAD reads this script while it runs it, so a round runs a copy
+# taken at its start: rounds 3 and 4, whose script was edited while they ran, ended on garbled command names.
 # A round mends, in this order:
 #   - long clock wires: a clock net with a sink slower than eco_clock_slew (at the slow corner; the wire dominates,
 #     so the typical corner is within 5% of it) gets a buffer for each cluster of its sinks, and repeaters along any
@@ -9,6 +10,12 @@
 #   - port skew: early leaves get buffers in front of their registers, late port registers move up their branch;
 #   - signal slew: a repeater on each net with a pin near the limit, then repair_design for capacitance;
 #   - setup, then hold, by repair_timing.
+# From round eco_extracted_round on, the steps that read timing run on the last extraction, ahead of any edit that
+# would leave their nets unextracted: hold repair first, then port skew, then clock slew. A late port register that
+# moves up, and a cluster of slow clock sinks far from its driver, are fed by a copy of the driver of the net they
+# belong on (eco_copy_driver), and a slew pin's driver is upsized before a repeater is tried. No resizer repair
+# follows these edits. From round eco_unfold_round on, the copies give way to a buffer at their loads
+# (eco_unfold_copies), slew drivers are upsized as before, the port step is left out and hold repair comes last.
 # Unchanged nets keep their extracted parasitics, and changed ones are timed without their wires until the round
 # extracts again; the margins allow for that. A round places only new and resized cells, destroys the wires of nets
 # whose pins changed or moved, routes them again (incremental global route, then detailed route) and extracts the
@@ -49,9 +56,8 @@ proc eco_read_parasitics {spef} {
 # as it is read. So it is read once the first parasitics are. (Read before them, as up to round 2, it took a reference
 # register 21 ps later at FF than sign-off's: the ECO saw +7.9 ps of hold from ld_valid where sign-off saw -13.7.)
 # It is read only once: an input delay with a reference pin can't be replaced in OpenSTA, so a second reading adds
-# delays beside the first, and round 3, which read it again after its clock edits and after its extraction, ended
-# with corrupted command names ("invalid command name cement") once its results were written. Later figures of the
-# session keep the first reference register; sign-off picks its own on the final layout.
+# delays beside the first. Later figures of the session keep the first reference register; sign-off picks its own
+# on the final layout.
 proc eco_constrain {} {
   read_sdc $::env(CTC_SDC)
   set_propagated_clock [all_clocks]
@@ -322,6 +328,151 @@ proc eco_split_clock_net {net_name} {
   return $added
 }
 
+# A copy of a clock net's driving buffer (eco_clock_buffer), fed from the driver's input, that drives the given sinks
+# alone: they then arrive as on the net, and the net's own wire no longer reaches them. The copy stands at most
+# eco_clock_step short of the sinks' centre, on the line from the driver, unless that point is over a macro; then
+# beside the driver. Round 3 moved late port registers onto higher nets and clusters hung at the end of wires of up
+# to 80 um (clock slew at TT up to 111.9 ps on 10 pins). Returns 0 where the driver is not a buffer.
+proc eco_copy_driver {net iterms} {
+  global clock_buffer clock_step dbu
+  set block [ord::get_db_block]
+  set driver [eco_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  if {$input eq "NULL"} {
+    return 0
+  }
+  lassign [eco_centre $driver] dx dy
+  lassign [eco_centroid $iterms] cx cy
+  set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  set share [expr {$distance > $clock_step ? ($distance - $clock_step) / $distance : 0.0}]
+  set x [expr {$dx + ($cx - $dx) * $share}]
+  set y [expr {$dy + ($cy - $dy) * $share}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+        set x $dx
+        set y $dy
+        break
+      }
+    }
+  }
+  set name [eco_new_name eco_clkcopy]
+  set copy [odb::dbInst_create $block $clock_buffer $name]
+  $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $copy setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return 1
+}
+
+# Clusters of the slow sinks of a clock net (within twice eco_clock_radius of the farthest one left), those whose
+# centre is farther than eco_clock_radius from the driver each fed by a copy of the driver. A net whose driver is not
+# a buffer gets buffers and repeaters (eco_split_clock_net). Returns the cells added.
+proc eco_copy_clock_net {net_name} {
+  global clock_slew_target clock_radius
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver [eco_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return [eco_split_clock_net $net_name]
+  }
+  lassign [eco_centre $driver] dx dy
+  set todo {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] &&
+        [get_property [get_pins [eco_iterm_name $iterm]] slew_max] > $clock_slew_target} {
+      lassign [eco_centre $iterm] x y
+      lappend todo [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+  }
+  set todo [lsort -real -decreasing -index 3 $todo]
+  set added 0
+  while {[llength $todo] > 0} {
+    lassign [lindex $todo 0] seed sx sy
+    set members {}
+    set rest {}
+    foreach item $todo {
+      lassign $item iterm x y
+      if {abs($x - $sx) + abs($y - $sy) <= 2 * $clock_radius} {
+        lappend members $iterm
+      } else {
+        lappend rest $item
+      }
+    }
+    set todo $rest
+    lassign [eco_centroid $members] cx cy
+    if {abs($cx - $dx) + abs($cy - $dy) > $clock_radius} {
+      incr added [eco_copy_driver $net $members]
+    }
+  }
+  return $added
+}
+
+# Round 4's copies did not serve. A copy beside its driver left the wire to a far cluster as long as before (clock
+# slew at SS still 86 to 101 ps on 7 registers), since the point on the way to the cluster lay over a macro; and a
+# copy of a clock gate's buffer loaded the gate's weak output, so that its whole branch came 15 ps later (hold at FF
+# -6.35 ps on the north_data registers behind it, port skew of the branch up to 58.8 ps in the ECO's view). Each
+# copy is therefore taken out: its loads go back on the net of the buffer it copied (the nearest plain buffer on its
+# input net) and get a buffer of their own at their centre, fed from that net. Returns the copies unfolded.
+proc eco_unfold_copies {} {
+  global clock_buffer
+  set block [ord::get_db_block]
+  set unfolded 0
+  foreach copy [$block getInsts] {
+    if {![string match eco_clkcopy_* [$copy getName]]} {
+      continue
+    }
+    set input [[$copy findITerm A] getNet]
+    set output [[$copy findITerm Y] getNet]
+    lassign [eco_centre [$copy findITerm A]] x y
+    set original ""
+    set nearest 1e9
+    foreach iterm [$input getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && $inst ne $copy && ![string match eco_clkcopy_* [$inst getName]] &&
+          [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lassign [eco_centre $iterm] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set original $inst
+        }
+      }
+    }
+    if {$original eq ""} {
+      error "eco: no buffer beside [$copy getName] on [$input getName]"
+    }
+    set net [[$original findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $output
+    lassign [eco_centroid $loads] cx cy
+    set name [eco_new_name eco_clkbuf_unfold]
+    insert_buffer -net [get_nets [$net getName]] -load_pins [lmap iterm $loads {get_pins [eco_iterm_name $iterm]}] \
+      -buffer_cell [$clock_buffer getName] -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+    incr unfolded
+  }
+  return $unfolded
+}
+
 proc eco_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -335,6 +486,18 @@ proc eco_centre {iterm} {
   global dbu
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# The mean of the pins' centres
+proc eco_centroid {iterms} {
+  set cx 0.0
+  set cy 0.0
+  foreach iterm $iterms {
+    lassign [eco_centre $iterm] x y
+    set cx [expr {$cx + $x / [llength $iterms]}]
+    set cy [expr {$cy + $y / [llength $iterms]}]
+  }
+  return [list $cx $cy]
 }
 
 proc eco_new_name {stem} {
@@ -589,8 +752,14 @@ proc eco_port_skew {} {
       set net $up
     }
     if {$target ne ""} {
-      $clock disconnect
-      $clock connect $target
+      global round eco_extracted_round clock_radius
+      lassign [eco_centre $clock] x y
+      lassign [eco_centre [eco_driver $target]] dx dy
+      if {$round < $eco_extracted_round || abs($x - $dx) + abs($y - $dy) <= $clock_radius ||
+          ![eco_copy_driver $target [list $clock]]} {
+        $clock disconnect
+        $clock connect $target
+      }
       incr moved
     }
   }
@@ -628,10 +797,34 @@ proc eco_slew_pins {} {
   return $pins
 }
 
+# From round eco_extracted_round on, a pin's net driven by a buffer or inverter smaller than eco_slew_upsize_buffer
+# or eco_slew_upsize_inverter has its driver swapped for that size, of the same threshold voltage, in place of a
+# repeater. Round 3's repeater halfway along a wire left its first half too long behind a BUFx2 (0.345 ns), and
+# drivers of the broadcast b_data nets across the tiles were at 0.320 to 0.330 ns at their own outputs.
+proc eco_upsize {inst} {
+  global eco_slew_upsize_buffer eco_slew_upsize_inverter
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $name -> kind size flavour]} {
+    return 0
+  }
+  set wanted [expr {$kind eq "BUF" ? $eco_slew_upsize_buffer : $eco_slew_upsize_inverter}]
+  regexp {x([0-9]+)} $wanted -> wanted_size
+  if {$size >= $wanted_size} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster ${wanted}_$flavour]
+  if {$master eq "NULL"} {
+    error "eco: no master ${wanted}_$flavour"
+  }
+  $inst swapMaster $master
+  return 1
+}
+
 proc eco_slew_repeaters {} {
-  global eco_slew_buffer
+  global eco_slew_buffer round eco_extracted_round
   set iterms [eco_slew_pins]
   set added 0
+  set upsized [dict create]
   foreach iterm $iterms {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
@@ -640,6 +833,17 @@ proc eco_slew_repeaters {} {
     set driver [eco_driver $net]
     if {$driver eq ""} {
       continue
+    }
+    if {$round >= $eco_extracted_round} {
+      set inst [$driver getInst]
+      if {[dict exists $upsized [$inst getName]]} {
+        continue
+      }
+      if {[eco_upsize $inst]} {
+        dict set upsized [$inst getName] 1
+        incr added
+        continue
+      }
     }
     set net_pins [get_pins [eco_iterm_name $driver]]
     set name [eco_new_name eco_slewbuf]
@@ -710,28 +914,56 @@ for {set round $first_round} {$round <= $last_round && ![eco_clean]} {incr round
   set label round$round
   set snapshot [eco_snapshot]
   global_route -start_incremental
-  lassign [eco_slow_clock_nets] clock_nets over worst
-  set clock_buffers 0
-  foreach net_name $clock_nets {
-    incr clock_buffers [eco_split_clock_net $net_name]
+  set extracted [expr {$round >= $eco_extracted_round}]
+  set unfold [expr {$round >= $eco_unfold_round}]
+  if {$unfold} {
+    puts $summary "$label copies_unfolded [eco_unfold_copies]"
+  } elseif {$extracted} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
+    eco_report ${label}_hold
+  } else {
+    lassign [eco_slow_clock_nets] clock_nets over worst
+    set clock_buffers 0
+    foreach net_name $clock_nets {
+      incr clock_buffers [eco_split_clock_net $net_name]
+    }
+    puts $summary "$label clock_buffers_added $clock_buffers"
   }
-  puts $summary "$label clock_buffers_added $clock_buffers"
-  lassign [eco_port_skew] port_registers port_mean early_nets port_buffers late_registers port_moved
-  puts $summary "$label port_registers $port_registers"
-  puts $summary "$label port_mean_ps $port_mean"
-  puts $summary "$label port_early_nets $early_nets"
-  puts $summary "$label port_buffers_added $port_buffers"
-  puts $summary "$label port_late_registers $late_registers"
-  puts $summary "$label port_registers_moved $port_moved"
-  lassign [eco_port_spread] registers mean first last
-  puts $summary "$label port_spread_ps [format {%.1f %.1f} [expr {$first - $mean}] [expr {$last - $mean}]]"
+  if {!$unfold} {
+    lassign [eco_port_skew] port_registers port_mean early_nets port_buffers late_registers port_moved
+    puts $summary "$label port_registers $port_registers"
+    puts $summary "$label port_mean_ps $port_mean"
+    puts $summary "$label port_early_nets $early_nets"
+    puts $summary "$label port_buffers_added $port_buffers"
+    puts $summary "$label port_late_registers $late_registers"
+    puts $summary "$label port_registers_moved $port_moved"
+    lassign [eco_port_spread] registers mean first last
+    puts $summary "$label port_spread_ps [format {%.1f %.1f} [expr {$first - $mean}] [expr {$last - $mean}]]"
+  }
+  if {$extracted && !$unfold} {
+    # Nets that the port step changed are timed without wires and read fast here: only slew that was measured counts
+    lassign [eco_slow_clock_nets] clock_nets over worst
+    set clock_buffers 0
+    foreach net_name $clock_nets {
+      incr clock_buffers [eco_copy_clock_net $net_name]
+    }
+    puts $summary "$label clock_copies_added $clock_buffers"
+  }
   lassign [eco_slew_repeaters] slew_nets slew_buffers
   puts $summary "$label slew_pins $slew_nets"
   puts $summary "$label slew_buffers_added $slew_buffers"
   flush $summary
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
+  # In round eco_extracted_round no resizer repair follows the edits: after its hold repair the resizer stops on the
+  # global routes of nets that it changed (RSZ-0074 in repair_design, top-eco-9 round 4's first two tries, also with
+  # the incremental route ended and restarted between). Hold repair, when it comes last, leaves no later step to stop.
+  if {!$extracted} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  }
+  if {!$extracted || $unfold} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
+  }
+  eco_report ${label}_edits
   puts $summary "$label cells_placed [eco_place $snapshot]"
   eco_route $snapshot $label
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco_$label.odb
