@@ -270,6 +270,14 @@ and corner with extracted parasitics.
      -
      - 0
      -
+   * - tile-signoff-3
+     - sign-off of the rebuilt tile, PASS
+     - +15.4
+     - 0
+     - +8.4
+     -
+     - 0
+     - 3,645 um2, equal to tile-signoff-2
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

@@ -12,11 +12,12 @@ The routed tile (76.8 x 77.0 um, M1 to M6, run `tile-route-2`) is in doc/images/
 
 ## Status
 
-The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS on the layout of `tile-route-2` (run `tile-signoff-2`, recorded at commit 1d1d2da).
-The top is **not signed off**. Its layout holds the corrected clock tree (`top-cts-9`), routed clean (`top-route-9`, `top-final-9`) and mended by three rounds of the ECO stage (`top-eco-9`, flow variants eco, eco2 and eco3).
+The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS on the layout of `tile-route-2` (run `tile-signoff-2`, recorded at commit 1d1d2da), and again on the tile rebuilt from scratch in an empty build folder, with every figure equal (`tile-signoff-3`, at commit 9773e4e's tile inputs).
+The top is **not signed off**. Its layout holds the corrected clock tree (`top-cts-9`), routed clean (`top-route-9`, `top-final-9`) and mended by five rounds of the ECO stage (`top-eco-9`, flow variants eco to eco5).
 The full sign-off of round 2 (`top-signoff-3`, recorded) is SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, routing, equivalence with the synthesised netlist and the RTL, bench, coverage, mutants, power and IR; open are hold at TT and FF (-13.7 ps, ld_valid into one register), slew on 14 pins, the port skew of clk (104 ps against 58.8), and gate simulation of one run through a fault of its simulator (a 'tool:' row, with an own event-driven check standing in).
-Round 3 (eco3) is the layout that signoff/ctc_top.toml names. Sign-off's checks run on it so far (top-eco3-check and a second run of 19 checks) pass equivalence, LVS, routing, placement, grid, macros, power, IR (1.63%/1.74%), constraints and port skew, and leave three smaller misses: hold -4.1 ps at FF on 9 endpoints, slew on 5 pins at SS, and clock slew up to 112 ps at TT on the 10 clock pins that the round moved (runs/top_eco.rst); its rule deck was started, ran 55 minutes without finishing and was stopped, and it has no recorded full sign-off run yet.
-Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own figures are in runs/signoff.csv. The figures below come from the commits up to 9a6f656; runs/ describes each run.
+Rounds 3 and 4 were judged by sign-off's slack, clocks and electrical checks only: round 3 passed port skew and left hold -4.1 ps at FF, slew on 5 pins and clock slew at TT on 10 pins; round 4 left hold -6.35 ps at FF, slew on 1 pin and clock slew at TT on 7 pins (runs/top_eco.rst).
+Round 5 (eco5) is the layout that signoff/ctc_top.toml names. In the ECO's own view it meets setup (+0.07 ps at SS), hold (+6.96 ps at FF), slew and capacitance, with clock slew 56.4 ps at SS at worst; sign-off has not judged it. Its databases, with those of every earlier round, were lost with the build folder when the machine was replaced, before sign-off's checks on it ended. `make top` rebuilds the top from the committed files through the five rounds; that rebuild runs about ten hours, most of it in the six detailed routes, and it is what the full sign-off will judge.
+Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own figures are in runs/signoff.csv. The figures below come from the commits up to 9a6f656 (ECO round 3 and before) and, for the tile's rebuild, 9773e4e; rounds 4 and 5 are described in runs/top_eco.rst, and runs/ describes each run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -47,7 +48,7 @@ Closed:
 - Specification, interface and review table (doc/), reference model and its cases (model/, tests/cases/).
 - RTL of both levels at full size, frozen at bea35d2; the bench's ten runs pass on RTL at both levels, with mutants and coverage above their bars.
 - Both levels placed on their designed floorplans within the trial's bound (tile +36.3 ps, top +24.4 ps).
-- The tile: routed, abstract written one corner per session, full sign-off PASS.
+- The tile: routed, abstract written one corner per session, full sign-off PASS, and the same PASS with equal figures on a rebuild from scratch.
 - The top's clock tree keeps every clock sink under its clock gate (`make check-clock-gates-top` passes on top-final-9 and on each ECO round's layout), and its layout is equivalent to the synthesised netlist and to the RTL (top-signoff-3 on round 2; top-eco3-check on round 3).
 - The top's full sign-off on ECO round 2 (top-signoff-3): every check passes but the four open rows below.
 - The port skew of clk: ECO round 3 counts port registers as sign-off does (any timing path to a port), delays the early leaf beside ld_ready whole and moves late port registers up their branch; sign-off's clocks check finds 48.4 ps at SS, within the bar at every corner.
@@ -56,16 +57,15 @@ Closed:
 - The project's own checks, each seen to fail on bad inputs: floorplan, scan shift simulation, four-state reset simulation, register accesses lost to a clk reset (gate-level, event-driven), flat timing and loop report, Vt mix, utilization and channels, clock arrivals, and clock gates at the top.
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
-Open (each sign-off miss is a row of signoff/pending with its figure; the rows give round 3's):
-- Hold on round 3: -4.1 ps at FF on 9 endpoints, the tiles' out_data into north_data registers that the round moved earlier on their clock branch (its hold repair timed the changed clock nets without wires). Flat timing of the whole hierarchy reads -11.5 ps there (runs/flat_timing.rst).
-- Data slew on round 3: 5 pins over 0.32 ns at SS (worst 0.345 ns, where a repeater placed halfway leaves the first half of the wire too long); TT and FF pass.
-- Clock slew on round 3: up to 111.9 ps at TT against 60 on the 10 port registers that the round moved up their branch, which hang at the end of long wires from the higher net; each needs a buffer of its own near it.
-- Round 3 has not had the rule deck or a recorded full sign-off run; the next step is an ECO round 4 from it for the three misses above, then the full sign-off.
+Open (each sign-off miss is a row of signoff/pending with its figure; the rows give round 4's sign-off figures, since round 5 has none yet):
+- The top's layout is being rebuilt: the databases of the base flow and of ECO rounds 1 to 5 were lost with the build folder. Until `make top` has run through eco5, no sign-off check of the top can run.
+- Round 5 has not been judged by sign-off. Round 4, its input, read hold -6.35 ps at FF on 28 endpoints (a copy of a clock buffer loaded a clock gate's weak output and made its branch later), slew on 1 pin at SS (0.3263 ns) and clock slew at TT up to 96.0 ps on 7 pins (driver copies that fell beside their drivers, the point on the way lying over a macro). Round 5 takes the copies out, puts a buffer at each far cluster, upsizes the slew driver and repairs hold last; the ECO's own view then reads no miss but clock slew of 56.4 ps at SS on the two SRAM write registers (runs/top_eco.rst).
+- No rule deck has run on rounds 3 to 5, and no full sign-off run has been recorded on them.
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on round 2 and 3 with the same result; `make check-csr-lost` stands in and passes on round 3.
-- `make top` runs the ECO as three flow variants from the base layout. The layouts here were made by the script as it stood at each round: round 1 by eco.tcl of 65c7843 stopped after one round, with the flow's SDC; round 2 by that of 17741a6, from round 1's own database and SPEF; round 3 by that of ba5392f with 9a6f656's slew step, reading the SDC again after its clock edits (9a6f656 reads it once). A rebuild from scratch will differ from top-eco-9.
+- `make top` runs the ECO as five flow variants from the base layout, each round with the committed script. The layouts of top-eco-9 were made by the script as it stood at each round: round 1 by eco.tcl of 65c7843 stopped after one round, with the flow's SDC; round 2 by that of 17741a6, from round 1's own database and SPEF; round 3 by that of ba5392f with 9a6f656's slew step, reading the SDC again after its clock edits (9a6f656 reads it once); rounds 4 and 5 by the steps that 9773e4e holds. The rebuild will differ from top-eco-9 in rounds 1 to 3, and its figures, not top-eco-9's, are what sign-off will judge.
 - The grid generator's missing via stacks are mended in the ECO; they belong in the floorplan's grid script, which would need the top rebuilt from its floorplan.
 - `make signoff` has not been run from a clean checkout, so its duration is not measured.
-- Known weaknesses: the loader rule in the interface (fills 0 to f-2 sent before fill f) has no test; mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); the top's register clock arrivals spread over 282 ps at SS, the latest behind the ECO's clock repeaters; hold repair needs thousands of buffers (13,933 timing repair buffers in the top after round 1); an ECO round's detailed route takes 70 minutes or more, since its first pass reroutes every net; ECO round 3 twice ended, after writing its results, with corrupted command names in its session.
+- Known weaknesses: the loader rule in the interface (fills 0 to f-2 sent before fill f) has no test; mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); the top's register clock arrivals spread over 282 ps at SS on round 3, the latest behind the ECO's clock repeaters; hold repair needs thousands of buffers (13,933 timing repair buffers in the top after round 1); an ECO round's detailed route takes 70 minutes or more, since its first pass reroutes every net; ECO rounds 3 and 4 ended, after writing their results, with corrupted command names, since eco.tcl was edited while they ran and OpenROAD reads a script as it runs it; each round now runs a copy taken at its start.
 
 ## RTL freeze
 
@@ -83,13 +83,13 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scri
 | `make signoff` | both levels to GDS, the full sign-off of both, and every check of the project's own (checks/signoff.sh) |
 | `make cases` | regenerates tests/cases/ from model/gen_cases.py |
 | `make tile`, `make tile-abstract` | the tile's flow to GDS, and its abstract (one session a corner) |
-| `make top-place`, `make top-final`, `make top` | the top's flow to placement, to its first GDS (flow variant base), and through the ECO stage's three rounds (flow/scripts/eco.tcl, flow variants eco, eco2, eco3) to the GDS that is signed off (eco3) |
+| `make top-place`, `make top-final`, `make top` | the top's flow to placement, to its first GDS (flow variant base), and through the ECO stage's five rounds (flow/scripts/eco.tcl, flow variants eco to eco5) to the GDS that sign-off judges (eco5) |
 | `make bumps` | regenerates signoff/ctc_top.bumps.toml, the top's supply feed points, from its power grid |
 | `make check-scan-tile`, `make check-scan-top` | scan shift simulation through every chain of a level's final netlist |
 | `make check-xcheck` | four-state Icarus simulation of the top from reset |
 | `make check-csr-lost`, `make check-csr-lost-fails` | event-driven gate-level simulation (Icarus) of the top's final netlist: register accesses lost to a reset of the clk domain; and its bad input |
 | `make flat-timing`, `make loop-report` | flat timing of the whole hierarchy, and the accumulate-loop slack of each tile instance |
 | `make layout-figures-tile`, `make clock-tree-top` and the like | Vt mix, utilization, channels and clock arrivals of a level |
-| `signoff run signoff/ctc_top.toml` | the sign-off of a level; `-D variant=eco2` judges the top's layout of another flow variant (the default is eco3) |
+| `signoff run signoff/ctc_top.toml` | the sign-off of a level; `-D variant=eco2` judges the top's layout of another flow variant (the default is eco5) |
 
 Builds go to `build/`, which may be a link to a cache folder outside the checkout.
