@@ -278,6 +278,30 @@ and corner with extracted parasitics.
      -
      - 0
      - 3,645 um2, equal to tile-signoff-2
+   * - top-final-10
+     - GDS, rebuilt from scratch
+     - +5.83
+     - 0
+     -
+     -
+     - 0
+     - equal to top-final-9
+   * - top-eco-10 round 1
+     - ECO, routed
+     - -27.81
+     -
+     - -62.75
+     -
+     - 0
+     -
+   * - top-eco-10 round 2
+     - ECO, routed with 1 marker, stopped
+     -
+     -
+     -
+     -
+     - 1
+     -
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

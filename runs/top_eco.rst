@@ -395,3 +395,70 @@ held the round's databases was replaced and its build folder was lost. Round 5's
 are the ECO's own; none of round 5's layout has been judged by sign-off. ``make top`` rebuilds
 the rounds as flow variants eco to eco5 with the committed script, and that rebuild, not the
 databases above, is what sign-off will judge.
+
+Rebuild from scratch (top-final-10, top-eco-10)
+===============================================
+
+The build folder with every database above was lost when the machine was replaced, so the top
+was rebuilt from the committed files: ``make tile-abstract`` and then ``make top`` at 9773e4e, in
+an empty build folder, 8 threads. The present machine is faster than the one that made
+top-eco-9 (the base detailed route took 31 minutes against 1 h 33 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - note
+   * - tile, synthesis to the three views
+     - 11:51
+     - 18 minutes, equal to tile-route-2 (tile-signoff-3)
+   * - top synthesis
+     - 11:33
+     - 34 s in Yosys
+   * - top floorplan to clock tree
+     - 14:20
+     - placement restarted once at 14:13 (the run was stopped to take in a change to eco.tcl)
+   * - top route and final report
+     - 15:07
+     - worst slack max 5.83 ps, as top-final-9
+   * - ECO round 1 (eco)
+     - 15:49
+     - 42 minutes
+   * - ECO round 2 (eco2)
+     - 16:37, failed
+     - detailed route ended after 36 minutes with one marker, so the stage stopped
+
+The base layout repeats top-final-9. Round 1 does not repeat top-eco-9's round 1, because the
+committed script's round 1 also runs the port step and the slew step, which the first round
+of top-eco-9 did not have. Its summary (build/ctc_top/reports/asap7/ctc_top/eco/eco_summary.txt):
+
+::
+
+   routed slow setup_ps 5.83        round1 slow setup_ps -27.81
+   routed slow hold_ps -18.96       round1 slow hold_ps -62.75
+   routed fast hold_ps -41.03       round1 fast hold_ps -57.20
+   routed slew_violations 201       round1 slew_violations 32
+   routed clock_slew_worst_ps 220.9 round1 clock_slew_worst_ps 117.2
+   routed port_spread_ps -132.3 80.9  round1 port_spread_ps -29.9 78.7
+   round1 route_violations 0
+
+Before its extraction, the round's own figures after its edits read setup +5.74 ps and hold
++8.6 ps at SS, 14 slew pins and clock slew 56.3 ps; the extraction after routing is 33 ps worse
+in setup and 71 ps worse in hold at SS, as in top-eco-9's round 1 (its hold repair times new
+nets without wires). Round 2 of the rebuild added 21 clock buffers, moved 70 late port registers (round 1 had left
+the spread at +78.7 ps) and added 32 slew repeaters. Its detailed route held at one or two
+markers from about its 20th pass and ended with one, which stops the stage by design
+(build/ctc_top/reports/asap7/ctc_top/eco2/eco_round2_drc.rpt):
+
+::
+
+   violation type: Metal Spacing
+        srcs: inst:g_tile\[5\].u_a_buffer.u_sram.u_ram net:net19904
+        bbox = (127.0240, 30.9960) - (127.0390, 31.0140) on Layer M2
+
+The marker lies at a pin of tile 5's A SRAM. The database was kept as
+6_0_eco_round2_violations.odb. Rounds 3 to 5 of the rebuild have not run, and sign-off has run
+on none of the rebuilt rounds. The next step is a retry inside the round's route: destroy the
+wires of the nets named at the markers and route again, and rerun ``make top`` from eco2.
+
