@@ -75,7 +75,8 @@
       "+test=reset_cfg",
       "+test=backpressure",
       "+test=bank_hazards",
-      "+test=order"
+      "+test=order",
+      "+test=loader_rule"
     ]
   },
   "spec": "doc/specification.rst",

@@ -178,4 +178,4 @@ so where nothing covers it yet.
      - minor
      - A stated loader rule in the interface: every beat of fills 0 to f-2 is sent before
        the first beat of fill f.
-     - nothing. No test sends beats against the rule.
+     - loader_rule

@@ -1102,7 +1102,7 @@ Random data in a case is drawn for each row and column. Most hold moderate value
      - 64, 2, 4, 28
      - 7
      - 448 results, more than the result FIFO holds
-     - backpressure, bank_hazards, order
+     - backpressure, bank_hazards, order, loader_rule
    * - bank_hold
      - 64, 4, 4, 12
      - 3
@@ -1203,6 +1203,17 @@ between beats and res_ready high at random, with the A beats shuffled when A is 
        A beat at different phases (the first word read was loaded poisoned before), job
        registers written during a job, a finished job's results waiting in the FIFO while
        the next job runs, and counters read while they change in the backpressure case.
+   * - loader_rule
+     - backpressure with steady traffic and its fills in the tightest order that the loader
+       rule allows. Two consecutive fills interleave, and the first beat of each fill f follows
+       the last beat of fill f - 2 while fill f - 1 still lacks a beat. The results must be
+       exact, and the port must stall for at least R x W cycles while the first beat of fill 2
+       waits for bank 0. The job then runs again with half of fill 0 sent, then all of fill 1
+       and the first beat of fill 3. The port may take one more beat, and must then keep
+       ld_ready low for ten times the first job's length while no result leaves. STATUS must
+       show BUSY with bank 0 loading and bank 1 full, and ERROR must stay 0. rst_n then frees
+       the port, every register is checked for its reset value, and backpressure runs once
+       more in order and must be exact.
 
 The workload's figure is measured at the ports.
 With t_first and t_last the cycles in which the first result of the first group and of the

@@ -759,6 +759,7 @@ module ctc_top_tb;
       "backpressure": bench.test_backpressure();
       "bank_hazards": bench.test_bank_hazards();
       "order":        bench.test_order();
+      "loader_rule":  bench.test_loader_rule();
       default:        abort($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);

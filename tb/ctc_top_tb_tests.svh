@@ -404,6 +404,162 @@
       finish_job(32'h0);
     endtask
 
+    // LOADER RULE
+    function automatic int fill_beats(input int fill);
+      return fill_first_beat[fill + 1] - fill_first_beat[fill];
+    endfunction
+
+    // Fill of each B beat. Two fills interleave, the later one only while it has more beats left than the earlier,
+    // so the first beat of fill f follows the last beat of fill f - 2 while fill f - 1 still lacks a beat.
+    task automatic tightest_fill_order(output int order[$]);
+      int left[$];
+      int lowest = 0;
+      bit later = 1'b0;
+      order.delete();
+      for (int fill = 0; fill < job_fills; fill++)
+        left.push_back(fill_beats(fill));
+      while (lowest < job_fills) begin
+        int fill;
+        later = !later && lowest + 1 < job_fills && left[lowest + 1] > left[lowest];
+        fill = later ? lowest + 1 : lowest;
+        order.push_back(fill);
+        left[fill]--;
+        while (lowest < job_fills && left[lowest] == 0)
+          lowest++;
+      end
+    endtask
+
+    // Half of fill 0, all of fill 1 and the first beat of fill 3, at index held, then the rest in order.
+    task automatic rule_breaking_order(output int order[$], output int held);
+      int half = fill_beats(0) / 2;
+      order.delete();
+      repeat (half) order.push_back(0);
+      repeat (fill_beats(1)) order.push_back(1);
+      held = order.size();
+      order.push_back(3);
+      repeat (fill_beats(0) - half) order.push_back(0);
+      repeat (fill_beats(2)) order.push_back(2);
+      repeat (fill_beats(3) - 1) order.push_back(3);
+      for (int fill = 4; fill < job_fills; fill++)
+        repeat (fill_beats(fill)) order.push_back(fill);
+    endtask
+
+    // Fills whose first beat directly follows the last beat of fill f - 2 while fill f - 1 is incomplete, or -1 when
+    // some fill f starts before every beat of fills 0 to f - 2 has been sent.
+    function automatic int tight_starts(input int order[$]);
+      int sent[$];
+      int count = 0;
+      for (int fill = 0; fill < job_fills; fill++)
+        sent.push_back(0);
+      foreach (order[i]) begin
+        int fill = order[i];
+        if (sent[fill] == 0 && fill >= 2) begin
+          for (int earlier = 0; earlier <= fill - 2; earlier++)
+            if (sent[earlier] < fill_beats(earlier))
+              return -1;
+          if (order[i - 1] == fill - 2 && sent[fill - 1] < fill_beats(fill - 1))
+            count++;
+        end
+        sent[fill]++;
+      end
+      return count;
+    endfunction
+
+    task automatic push_fills(input int order[$]);
+      int next_beat[$];
+      for (int fill = 0; fill < job_fills; fill++)
+        next_beat.push_back(fill_first_beat[fill]);
+      foreach (order[i]) begin
+        load_queue.push_back(case_b_beats[next_beat[order[i]]]);
+        next_beat[order[i]]++;
+      end
+    endtask
+
+    task automatic test_loader_rule();
+      int order[$];
+      int held;
+      int starts;
+      longint start;
+      longint job_cycles;
+      longint hang_cycles;
+      longint longest_stall = 0;
+      longint beats_before;
+      logic [31:0] errors_expected;
+
+      load_case("backpressure");
+      if (job_fills < 4 || fill_beats(0) < 2)
+        abort("the loader rule case needs four fills or more of two beats or more");
+      load_gap_percent = 0;
+      ready_mode = READY_HIGH;
+      push_a(1'b0);
+      wait_load_idle();
+      program_job();
+
+      // tightest legal order
+      tightest_fill_order(order);
+      starts = tight_starts(order);
+      if (starts != job_fills - 2)
+        fail($sformatf("%0d of %0d fills start right after the last beat of fill f - 2", starts, job_fills - 2));
+      expect_case_results();
+      start_job();
+      push_fills(order);
+      start = cycle;
+      while (expected_queue.size() > 0 && cycle - start < 60000) begin
+        @(posedge clk);
+        if (ready_low_run > longest_stall)
+          longest_stall = ready_low_run;
+      end
+      job_cycles = cycle - start_request_cycle;
+      finish_job(32'h0);
+      $display("loader_rule: tightest order done in %0d cycles, longest port stall %0d cycles", job_cycles,
+               longest_stall);
+
+      // The first beat of fill 2 waits for bank 0 to empty, which takes at least the R reductions of fill 0's
+      // last column, and the rest of fill 1 waits behind it.
+      if (longest_stall < job_r * job_w)
+        fail($sformatf("longest port stall %0d cycles, yet fill 2 should wait %0d cycles for bank 0", longest_stall,
+                       job_r * job_w));
+
+      // fill 1 ahead of fill 0, then the first beat of fill 3
+      rule_breaking_order(order, held);
+      if (tight_starts(order) >= 0)
+        abort("the rule-breaking order keeps the loader rule");
+      hang_cycles = 10 * job_cycles;
+      expect_case_results();
+      start_job();
+      beats_before = beats_taken;
+      push_fills(order);
+
+      // The port may still take the beat behind the held one, so the hang is timed from a stall of 16 cycles,
+      // well past the port's spacing of two cycles a beat.
+      start = cycle;
+      while (beats_taken - beats_before <= held || ready_low_run < 16) begin
+        @(posedge clk);
+        if (cycle - start > 20000)
+          abort("the port never stalled after the first beat of fill 3");
+      end
+      wait_clk(hang_cycles);
+
+      // hung, with the held beat and at most one more in the skid buffer
+      if (beats_taken - beats_before > held + 2)
+        fail($sformatf("%0d beats taken past the first beat of fill 3", beats_taken - beats_before - held - 1));
+      if (ready_low_run < hang_cycles + 16)
+        fail($sformatf("ld_ready rose within %0d cycles of the port stalling on fill 3", hang_cycles));
+      if (expected_queue.size() != job_results)
+        fail($sformatf("%0d results left with fill 0 incomplete", job_results - expected_queue.size()));
+      check_register(ADDR_STATUS, status_value(1, 0, BANK_LOADING, BANK_FULL), "STATUS with the port hung");
+      check_register(ADDR_ERROR, 32'h0, "ERROR with the port hung");
+      $display("loader_rule: port stalled %0d cycles behind the first beat of fill 3", ready_low_run);
+
+      // rst_n frees the port
+      reset_clk_domain(40.0 * clk_period_ns + 0.3);
+      check_first_beat_after_reset(errors_expected);
+      check_reset_values(errors_expected, "after rst_n on a hung port");
+
+      // a job in order after the reset
+      run_case("backpressure");
+    endtask
+
     // ORDER OF REQUESTS
     typedef struct {
       int k;
