@@ -119,6 +119,8 @@ TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/ctc_top/
 
 $(eval $(call flow_hash,ctc_top,netlist,,$$(TOP_NETLIST_INPUTS)))
 $(eval $(call flow_hash,ctc_top,floorplan,netlist,$$(TOP_FLOORPLAN_INPUTS)))
+# Its inputs name the tile's abstract hash, which make must have written first (make -j)
+$(TOP_STAMPS)/floorplan.hash: $(TILE_STAMPS)/abstract.hash
 $(eval $(call flow_hash,ctc_top,place,floorplan,$$(TOP_PLACE_INPUTS)))
 $(eval $(call flow_hash,ctc_top,cts,place,$$(TOP_CTS_INPUTS)))
 $(eval $(call flow_hash,ctc_top,route,cts,))

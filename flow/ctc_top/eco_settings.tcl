@@ -16,6 +16,8 @@ set eco_hold_margin 8.0
 # 70 to 80 minutes here (its initial pass reroutes every net). Round 1 leaves hold misses where the clock buffers it
 # adds and the new nets were timed without wires; round 2 repairs on round 1's extraction.
 set eco_rounds 5
+# Further detailed routes of a round that left markers, each after the wires of the markers' nets are destroyed
+set eco_route_retries 2
 # The core grid's via stack from its M2 rails to its M5 straps, lowest first, as pdngen names it
 set eco_rail_stack {VIA23_1_3_36_36 VIA34_1_2_58_52 VIA45_1_2_58_58}
 # Leaves with a port register of clk ahead of the port registers' mean by more than eco_port_early (ps, at the slow

@@ -18,8 +18,9 @@
 # (eco_unfold_copies), slew drivers are upsized as before, the port step is left out and hold repair comes last.
 # Unchanged nets keep their extracted parasitics, and changed ones are timed without their wires until the round
 # extracts again; the margins allow for that. A round places only new and resized cells, destroys the wires of nets
-# whose pins changed or moved, routes them again (incremental global route, then detailed route) and extracts the
-# whole level. A detailed route costs 70 to 80 minutes here, so a further round runs only while something is still
+# whose pins changed or moved, routes them again (incremental global route, then detailed route; a route that
+# leaves markers runs again, up to eco_route_retries times, with the wires of the nets that they name destroyed) and
+# extracts the whole level. A detailed route costs 70 to 80 minutes here, so a further round runs only while something is still
 # missed, up to eco_rounds. Each state's figures go to ECO_SUMMARY, one line a figure.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) $::env(ECO_IN_SDC)
@@ -236,16 +237,67 @@ proc eco_route {snapshot label} {
   puts $summary "$label rerouted_nets [llength $nets]"
   flush $summary
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_${label}_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1
+  set report $::env(REPORTS_DIR)/eco_${label}_drc.rpt
+  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   puts $summary "$label route_violations $violations"
   flush $summary
+  # A marker left at a pin (top-eco-10 round 2: one M2 spacing marker at a pin of an SRAM, on a net that the round
+  # had not touched) is mended by routing the nets that the markers name again from their guides
+  for {set retry 1} {$violations != 0 && $retry <= $::eco_route_retries} {incr retry} {
+    set marked [eco_marker_nets $report]
+    puts $summary "$label retry${retry}_marker_nets [llength $marked]"
+    flush $summary
+    if {[llength $marked] == 0} {
+      break
+    }
+    foreach net $marked {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file rename -force $report $report.$retry
+    detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts $summary "$label retry${retry}_route_violations $violations"
+    flush $summary
+  }
   if {$violations != 0} {
     # Kept, so that the violations can be read and the route continued without repeating the round
     orfs_write_db $::env(RESULTS_DIR)/6_0_eco_${label}_violations.odb
     error "eco: $violations routing violations after $label, database in 6_0_eco_${label}_violations.odb"
   }
+}
+
+# The signal nets that a detailed route's marker report names (lines "srcs: net:NAME ..."). A name that the block
+# doesn't hold stops the round, since its marker could then not be mended.
+proc eco_marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set file [open $report r]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        close $file
+        error "eco: net $name of a routing marker is not in the block"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
 }
 
 # One buffer at the centre of each cluster of a clock net's sinks, with repeaters on the way to it
