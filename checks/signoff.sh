@@ -10,12 +10,13 @@ failed=""
 source checks/step.sh
 rm -f "$LOGS"/*.result
 
-# LAYOUT
+# LAYOUT AND SIGN-OFF
+# The tile's sign-off (3 jobs) runs beside the top's flow (12 threads), which reads only the tile's views.
 step tile make --no-print-directory tile-abstract
+step signoff-tile signoff run signoff/ctc_tile.toml -j 3 --out build/signoff/ctc_tile &
+tile_signoff=$!
 step top make --no-print-directory top
-
-# SIGN-OFF
-step signoff-tile signoff run signoff/ctc_tile.toml -j 8 --out build/signoff/ctc_tile
+wait $tile_signoff
 step signoff-top signoff run signoff/ctc_top.toml -j 8 --out build/signoff/ctc_top
 
 # OWN CHECKS

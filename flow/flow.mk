@@ -3,14 +3,17 @@
 # stamp of the stage before it.
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES := 8
+# Threads of each level's runs, pinned, since a run repeats exactly only at a fixed count. The top's 12 leave three
+# cores for the tile's sign-off beside it (make signoff).
+FLOW_CORES_ctc_tile := 8
+FLOW_CORES_ctc_top := 12
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 FLOW_TOOLS = $(shell openroad -version 2>/dev/null | tail -1; yosys -V)
 
 # ORFS with a level's configuration: $(call flow_orfs,LEVEL,GOAL AND SETTINGS)
 flow_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
+  NUM_CORES=$(FLOW_CORES_$(1)) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
 
 # An ORFS variable as the level's configuration sets it: $(call flow_value,LEVEL,VARIABLE)
 flow_value = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(FLOW_HOME) \
@@ -20,7 +23,7 @@ flow_value = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(FLOW_HOME) 
 define flow_hash
 build/$(1)/stamps/$(2).hash: FORCE $(if $(3),build/$(1)/stamps/$(3).hash)
 	@mkdir -p $$(@D)
-	@set -o pipefail; { echo '$$(FLOW_CORES) $$(FLOW_DONT_USE) $$(FLOW_TOOLS)'; \
+	@set -o pipefail; { echo '$$(FLOW_CORES_$(1)) $$(FLOW_DONT_USE) $$(FLOW_TOOLS)'; \
 	  cat $(4) $(if $(3),build/$(1)/stamps/$(3).hash) /dev/null; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 endef
