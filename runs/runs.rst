@@ -302,6 +302,14 @@ and corner with extracted parasitics.
      -
      - 1
      -
+   * - tile-signoff-4
+     - sign-off of the tile rebuilt again, with loader_rule, PASS
+     - +15.4
+     - 0
+     - +8.4
+     -
+     - 0
+     - 3,645 um2, equal to tile-signoff-2
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

@@ -82,3 +82,17 @@ placement). SIGNOFF PASS, 27 checks passed. Every figure equals tile-signoff-2's
 same four mutant survivors. The tile's flow therefore repeats exactly at 8 threads. The run was
 not recorded by ``signoff record``; its figures are those in runs/signoff.csv.
 
+tile-signoff-4
+==============
+
+The tile rebuilt again from scratch (``make tile-abstract`` at commit e524537, tile inputs unchanged,
+in an empty build folder on a slower machine with 2.0 GHz cores: 49 minutes from synthesis to the
+three timing views), then the full ``signoff run signoff/ctc_tile.toml -j 3 --record``
+(build/so/tile_full4, 37 minutes beside the top's floorplan and placement). It is the first full
+run with the bench run loader_rule in the tile's plusargs. SIGNOFF PASS, 26 checks passed:
+bench 14 of 14 (eleven runs, loader_rule among them), coverage, gate simulation 22 of 22, DRC,
+and mutants 28 of 30 (93.3%) and 18 of 20 control (90%) with the same four survivors as before
+(loader_rule catches none of them). Every recorded figure equals tile-signoff-2's (setup
++15.357 ps, hold +8.375 ps, 26,834 synthesised cells, 95,656 um of wire, 7.5134 mW), and
+``--record`` left runs/signoff.csv unchanged.
+

@@ -12,7 +12,7 @@ The routed tile (76.8 x 77.0 um, M1 to M6, run `tile-route-2`) is in doc/images/
 
 ## Status
 
-The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS on the layout of `tile-route-2` (run `tile-signoff-2`, recorded at commit 1d1d2da), and again on the tile rebuilt from scratch in an empty build folder, with every figure equal (`tile-signoff-3`, at commit 9773e4e's tile inputs).
+The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS on the layout of `tile-route-2` (run `tile-signoff-2`, recorded at commit 1d1d2da), and again on the tile rebuilt from scratch in an empty build folder, with every figure equal (`tile-signoff-3`, at commit 9773e4e's tile inputs), and a third time on another rebuild with the bench run loader_rule added (`tile-signoff-4`, at commit e524537: every figure equal, mutants 28 of 30 and 18 of 20 with the same survivors).
 The top is **not signed off**. Its layout holds the corrected clock tree (`top-cts-9`), routed clean (`top-route-9`, `top-final-9`) and mended by five rounds of the ECO stage (`top-eco-9`, flow variants eco to eco5).
 The full sign-off of round 2 (`top-signoff-3`, recorded) is SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, routing, equivalence with the synthesised netlist and the RTL, bench, coverage, mutants, power and IR; open are hold at TT and FF (-13.7 ps, ld_valid into one register), slew on 14 pins, the port skew of clk (104 ps against 58.8), and gate simulation of one run through a fault of its simulator (a 'tool:' row, with an own event-driven check standing in).
 Rounds 3 and 4 were judged by sign-off's slack, clocks and electrical checks only: round 3 passed port skew and left hold -4.1 ps at FF, slew on 5 pins and clock slew at TT on 10 pins; round 4 left hold -6.35 ps at FF, slew on 1 pin and clock slew at TT on 7 pins (runs/top_eco.rst).
@@ -64,7 +64,7 @@ Open (each sign-off miss is a row of signoff/pending with its figure; the rows g
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on rounds 2 and 3 and on the rebuilt round 1 (top-eco-10, sign-off 1.6d) with the same result; `make check-csr-lost` stands in and passes on round 3.
 - `make top` runs the ECO as five flow variants from the base layout, each round with the committed script. The layouts of top-eco-9 were made by the script as it stood at each round: round 1 by eco.tcl of 65c7843 stopped after one round, with the flow's SDC; round 2 by that of 17741a6, from round 1's own database and SPEF; round 3 by that of ba5392f with 9a6f656's slew step, reading the SDC again after its clock edits (9a6f656 reads it once); rounds 4 and 5 by the steps that 9773e4e holds. The rebuild will differ from top-eco-9 in rounds 1 to 3, and its figures, not top-eco-9's, are what sign-off will judge.
 - The grid generator's missing via stacks are mended in the ECO; they belong in the floorplan's grid script, which would need the top rebuilt from its floorplan.
-- The bench run loader_rule (the tightest legal fill order, then the hang that breaking the rule causes and its recovery by rst_n) passes in sign-off's bench and coverage checks at both levels and in gate simulation of the rebuilt round 1, at 912e905 plus this run (build/so/tile_loader, build/so/top_loader). Mutants have not been run with it, and the tile's SIGNOFF PASS (tile-signoff-3) predates it.
+- The bench run loader_rule (the tightest legal fill order, then the hang that breaking the rule causes and its recovery by rst_n) passes in sign-off's bench and coverage checks at both levels and in gate simulation of the rebuilt round 1 (build/so/tile_loader, build/so/top_loader, at 912e905 plus the run), and in the tile's full sign-off tile-signoff-4, whose mutants it joined (it caught none of the four survivors). The top's mutants have not been run with it.
 - `make signoff` has not been run through from a clean checkout, so its duration is not measured. Its first part, from an empty build folder, took 18 minutes for the tile to its views and about 56 minutes for the top to its base GDS on the present machine.
 - Known weaknesses: mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); the top's register clock arrivals spread over 282 ps at SS on round 3, the latest behind the ECO's clock repeaters; hold repair needs thousands of buffers (13,933 timing repair buffers in the top after round 1); an ECO round's detailed route takes 70 minutes or more, since its first pass reroutes every net; ECO rounds 3 and 4 ended, after writing their results, with corrupted command names, since eco.tcl was edited while they ran and OpenROAD reads a script as it runs it; each round now runs a copy taken at its start.
 
