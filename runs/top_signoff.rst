@@ -133,3 +133,12 @@ Every check passes on round 2's layout but the four open rows. Its figures are i
 runs/signoff.csv (cell area 4,058.7 um2, wire 510,299 um, setup +0.008408 ns, hold
 -0.013683 ns). A run of gatesim alone on the same layout earlier in the session
 (build/so/top_gatesim_retry) failed the same item in the same way, so the 'tool:' row stands.
+
+top-mutants-4
+=============
+
+``signoff run signoff/ctc_top.toml --only mutants -j 3`` at commit e39095d (build/so/top_mutants,
+10 minutes, beside the top's rebuild), the first mutant run of the top with the bench run
+loader_rule in its plusargs. SIGNOFF PARTIAL, mutants pass: 28 of 30 caught (93.3%, two others
+proved equivalent) and 19 of 20 control (95%), with survivors 15, 24 and 91 as before. The mutants
+check reads the RTL and the bench only, so no layout was needed.

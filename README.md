@@ -64,7 +64,7 @@ Open (each sign-off miss is a row of signoff/pending with its figure; the rows g
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on rounds 2 and 3 and on the rebuilt round 1 (top-eco-10, sign-off 1.6d) with the same result; `make check-csr-lost` stands in and passes on round 3.
 - `make top` runs the ECO as five flow variants from the base layout, each round with the committed script. The layouts of top-eco-9 were made by the script as it stood at each round: round 1 by eco.tcl of 65c7843 stopped after one round, with the flow's SDC; round 2 by that of 17741a6, from round 1's own database and SPEF; round 3 by that of ba5392f with 9a6f656's slew step, reading the SDC again after its clock edits (9a6f656 reads it once); rounds 4 and 5 by the steps that 9773e4e holds. The rebuild will differ from top-eco-9 in rounds 1 to 3, and its figures, not top-eco-9's, are what sign-off will judge.
 - The grid generator's missing via stacks are mended in the ECO; they belong in the floorplan's grid script, which would need the top rebuilt from its floorplan.
-- The bench run loader_rule (the tightest legal fill order, then the hang that breaking the rule causes and its recovery by rst_n) passes in sign-off's bench and coverage checks at both levels and in gate simulation of the rebuilt round 1 (build/so/tile_loader, build/so/top_loader, at 912e905 plus the run), and in the tile's full sign-off tile-signoff-4, whose mutants it joined (it caught none of the four survivors). The top's mutants have not been run with it.
+- The bench run loader_rule (the tightest legal fill order, then the hang that breaking the rule causes and its recovery by rst_n) passes in sign-off's bench and coverage checks at both levels and in gate simulation of the rebuilt round 1 (build/so/tile_loader, build/so/top_loader, at 912e905 plus the run), and in the tile's full sign-off tile-signoff-4, whose mutants it joined (it caught none of the four survivors). The top's mutants with it (top-mutants-4, sign-off's mutants check alone) catch 28 of 30 and 19 of 20, with the same three survivors.
 - `make signoff` has not been run through from a clean checkout, so its duration is not measured. Its first part, from an empty build folder, took 18 minutes for the tile to its views and about 56 minutes for the top to its base GDS on the present machine.
 - Known weaknesses: mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); the top's register clock arrivals spread over 282 ps at SS on round 3, the latest behind the ECO's clock repeaters; hold repair needs thousands of buffers (13,933 timing repair buffers in the top after round 1); an ECO round's detailed route takes 70 minutes or more, since its first pass reroutes every net; ECO rounds 3 and 4 ended, after writing their results, with corrupted command names, since eco.tcl was edited while they ran and OpenROAD reads a script as it runs it; each round now runs a copy taken at its start.
 
