@@ -462,3 +462,40 @@ The marker lies at a pin of tile 5's A SRAM. The database was kept as
 on none of the rebuilt rounds. The next step is a retry inside the round's route: destroy the
 wires of the nets named at the markers and route again, and rerun ``make top`` from eco2.
 
+
+Rebuild at 12 threads (top-final-11, top-eco-11)
+================================================
+
+The machine was replaced again, with an empty build folder and slower cores (2.0 GHz: the tile
+took 49 minutes to its views, against 18). The top's runs were pinned at 12 threads (commit
+8c2bcb3; the tile stays at 8), and ``make top`` ran from commit 8c2bcb3, whose ECO route retries
+a route that leaves markers (e524537).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - note
+   * - top synthesis
+     - 18:43
+     - about 2 minutes
+   * - floorplan, placement, clock tree
+     - 19:01
+     - 18 minutes
+   * - global route with repair
+     - 19:27
+     - 26 minutes
+   * - detailed route
+     - 20:33
+     - 63 minutes, 0 violations
+   * - final report and GDS
+     - 20:41
+     - worst slack max +5.83 ps
+
+The base layout at 12 threads gives every extracted figure of top-final-10 at 8 threads, as the
+ECO's first summary reads them (build/ctc_top/reports/asap7/ctc_top/eco/eco_summary.txt): setup
++5.83 ps at SS, hold -18.96 ps at SS and -41.03 ps at FF, 201 slew pins, clock slew 220.9 ps at
+worst on 187 pins, port spread -132.3 to +80.9 ps, and the same 52 and 17 rail via stacks missing.
+Sign-off's gate simulation alone on this base layout (build/so/top_gatesim_base, with the bench run
+loader_rule) passed 21 of 22 and failed final/test=reset_clk as before.

@@ -40,7 +40,7 @@ Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own 
 | coverage | 90% lines and branches | tile 100%/100%, top 99.1%/98.5% | tile-signoff-2, top-signoff-2 and -3 |
 | four-state reset | no unknown control output after reset | none in 729 clk and 85 cfg_clk samples | `make check-xcheck` |
 | register access lost to a clk reset | lost, csr_rdata 0, ERROR bit 6 | 3 of 3 cases pass in event-driven gate-level simulation of the final netlist | `make check-csr-lost` on top-eco-9 round 3 |
-| CI | green, about 20 minutes | 13 of 13 steps in a fresh clone with an empty HOME: in 21 minutes at 1d1d2da and at bff0444, in about 19 minutes at bedd6f3, in about 28 minutes at 49534a0 (beside an ECO route), and in 8 minutes at 9773e4e on the present machine (beside the top's rebuild) | `bash .ci/run` |
+| CI | green, about 20 minutes | 13 of 13 steps in a fresh clone with an empty HOME: in 21 minutes at 1d1d2da and at bff0444, in about 19 minutes at bedd6f3, in about 28 minutes at 49534a0 (beside an ECO route), in 8 minutes at 9773e4e (beside the top's rebuild), and in 23 minutes at 08c6840 on a machine with 2.0 GHz cores (beside an ECO round) | `bash .ci/run` |
 
 ## Closed and open
 
@@ -61,7 +61,7 @@ Open (each sign-off miss is a row of signoff/pending with its figure; the rows g
 - The top's layout must be rebuilt: the databases of the base flow and of ECO rounds 1 to 5 were lost with the build folder. The rebuild (`make top`) stops in ECO round 2 on one routing marker, which the round's route does not retry; until it runs through eco5, no sign-off check of the top can run.
 - Round 5 has not been judged by sign-off. Round 4, its input, read hold -6.35 ps at FF on 28 endpoints (a copy of a clock buffer loaded a clock gate's weak output and made its branch later), slew on 1 pin at SS (0.3263 ns) and clock slew at TT up to 96.0 ps on 7 pins (driver copies that fell beside their drivers, the point on the way lying over a macro). Round 5 takes the copies out, puts a buffer at each far cluster, upsizes the slew driver and repairs hold last; the ECO's own view then reads no miss but clock slew of 56.4 ps at SS on the two SRAM write registers (runs/top_eco.rst).
 - No rule deck has run on rounds 3 to 5, and no full sign-off run has been recorded on them.
-- Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on rounds 2 and 3 and on the rebuilt round 1 (top-eco-10, sign-off 1.6d) with the same result; `make check-csr-lost` stands in and passes on round 3.
+- Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on rounds 2 and 3, on the rebuilt round 1 (top-eco-10, sign-off 1.6d) and on the base layout rebuilt at 12 threads (top-final-11) with the same result; `make check-csr-lost` stands in and passes on round 3.
 - `make top` runs the ECO as five flow variants from the base layout, each round with the committed script. The layouts of top-eco-9 were made by the script as it stood at each round: round 1 by eco.tcl of 65c7843 stopped after one round, with the flow's SDC; round 2 by that of 17741a6, from round 1's own database and SPEF; round 3 by that of ba5392f with 9a6f656's slew step, reading the SDC again after its clock edits (9a6f656 reads it once); rounds 4 and 5 by the steps that 9773e4e holds. The rebuild will differ from top-eco-9 in rounds 1 to 3, and its figures, not top-eco-9's, are what sign-off will judge.
 - The grid generator's missing via stacks are mended in the ECO; they belong in the floorplan's grid script, which would need the top rebuilt from its floorplan.
 - The bench run loader_rule (the tightest legal fill order, then the hang that breaking the rule causes and its recovery by rst_n) passes in sign-off's bench and coverage checks at both levels and in gate simulation of the rebuilt round 1 (build/so/tile_loader, build/so/top_loader, at 912e905 plus the run), and in the tile's full sign-off tile-signoff-4, whose mutants it joined (it caught none of the four survivors). The top's mutants with it (top-mutants-4, sign-off's mutants check alone) catch 28 of 30 and 19 of 20, with the same three survivors.
