@@ -302,6 +302,22 @@ and corner with extracted parasitics.
      -
      - 1
      -
+   * - top-final-11
+     - GDS, rebuilt at 12 threads
+     - +5.83
+     - 0
+     - -18.96
+     -
+     - 0
+     - extracted figures equal to top-final-10
+   * - top-eco-11 round 1
+     - ECO, routed
+     - -27.81
+     -
+     - -62.75
+     -
+     - 0
+     - equal to top-eco-10 round 1
    * - tile-signoff-4
      - sign-off of the tile rebuilt again, with loader_rule, PASS
      - +15.4

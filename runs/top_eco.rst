@@ -499,3 +499,9 @@ ECO's first summary reads them (build/ctc_top/reports/asap7/ctc_top/eco/eco_summ
 worst on 187 pins, port spread -132.3 to +80.9 ps, and the same 52 and 17 rail via stacks missing.
 Sign-off's gate simulation alone on this base layout (build/so/top_gatesim_base, with the bench run
 loader_rule) passed 21 of 22 and failed final/test=reset_clk as before.
+
+ECO round 1 (flow variant eco) ran from 20:41 to 22:12, 91 minutes with its final report, and
+repeats top-eco-10's round 1 in every line of its summary: 122 clock buffers, 13 port registers
+moved, 201 slew repeaters, 1,532 cells placed, 2,751 nets rerouted, no route marker; after
+extraction setup -27.81 ps and hold -62.75 ps at SS, hold -57.20 ps at FF, 32 slew pins, clock
+slew 117.2 ps at worst, port spread -29.9 to +78.7 ps.
