@@ -505,3 +505,12 @@ repeats top-eco-10's round 1 in every line of its summary: 122 clock buffers, 13
 moved, 201 slew repeaters, 1,532 cells placed, 2,751 nets rerouted, no route marker; after
 extraction setup -27.81 ps and hold -62.75 ps at SS, hold -57.20 ps at FF, 32 slew pins, clock
 slew 117.2 ps at worst, port spread -29.9 to +78.7 ps.
+
+Sign-off's slack, clocks and electrical checks alone on round 1 (``signoff run
+signoff/ctc_top.toml --only slack,clocks,electrical -D variant=eco -j 3``, build/so/top_eco11_r1,
+12 minutes) read the same figures as the ECO's summary: setup -27.815 ps at SS (30 endpoints,
+u_feeder.g_lane[1].u_difference.x[12]_reg to b_data[69]_reg), hold -62.751 ps at SS, -42.809 ps
+at TT and -57.198 ps at FF (274 endpoints at FF), slew on 32 pins at SS (worst 0.674 ns at
+eco_slewbuf_33218663/A), clock slew at TT 109.68 ps on 9 of 3,265 pins
+(bank_write_address[14]_reg/CLK), and port skew within its bar at every corner. SIGNOFF PARTIAL;
+round 1 is an intermediate layout, and rounds 2 to 5 mend these.
