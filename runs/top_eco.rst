@@ -514,3 +514,9 @@ at TT and -57.198 ps at FF (274 endpoints at FF), slew on 32 pins at SS (worst 0
 eco_slewbuf_33218663/A), clock slew at TT 109.68 ps on 9 of 3,265 pins
 (bank_write_address[14]_reg/CLK), and port skew within its bar at every corner. SIGNOFF PARTIAL;
 round 1 is an intermediate layout, and rounds 2 to 5 mend these.
+
+Round 2 (flow variant eco2) started at 22:12. Its edits equal those of top-eco-10's round 2 (1,093
+cells placed, 2,010 nets rerouted), and its detailed route, whose first pass took 26 minutes, was
+held again at one or two markers from about its 20th pass; at 23:21 it still read one. Whether the
+retry (the marked nets' wires destroyed and routed again, at most twice) clears it had not been
+seen when this record was committed; rounds 3 to 5 have not run.
