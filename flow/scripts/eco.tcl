@@ -242,10 +242,8 @@ proc eco_route {snapshot label} {
   set violations [drt::detailed_route_num_drvs]
   puts $summary "$label route_violations $violations"
   flush $summary
-  # A marker that the route leaves (top-eco-10 and top-eco-11 round 2: one M2 spacing marker beside an SRAM) is
-  # mended by routing the nets that the markers name again, with obstructions round the markers (eco_marker_keepouts)
-  # that stay until the last retry has ended
-  set keepouts {}
+  # A marker left at a pin (top-eco-10 round 2: one M2 spacing marker at a pin of an SRAM, on a net that the round
+  # had not touched) is mended by routing the nets that the markers name again from their guides
   for {set retry 1} {$violations != 0 && $retry <= $::eco_route_retries} {incr retry} {
     set marked [eco_marker_nets $report]
     puts $summary "$label retry${retry}_marker_nets [llength $marked]"
@@ -258,121 +256,17 @@ proc eco_route {snapshot label} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    set added [eco_marker_keepouts $report]
-    lappend keepouts {*}$added
-    puts $summary "$label retry${retry}_keepouts [llength $added]"
-    flush $summary
     file rename -force $report $report.$retry
     detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
     set violations [drt::detailed_route_num_drvs]
     puts $summary "$label retry${retry}_route_violations $violations"
     flush $summary
   }
-  foreach obstruction $keepouts {
-    odb::dbObstruction_destroy $obstruction
-  }
   if {$violations != 0} {
     # Kept, so that the violations can be read and the route continued without repeating the round
     orfs_write_db $::env(RESULTS_DIR)/6_0_eco_${label}_violations.odb
     error "eco: $violations routing violations after $label, database in 6_0_eco_${label}_violations.odb"
   }
-}
-
-# Routing obstructions that keep a retry's wires off the places where markers stayed. A marker that outlives a
-# whole detailed route lies where the global route's guide leaves no clean track: top-eco-10 and top-eco-11 round 2
-# guided net19904 down the M3 gcell column that the edge of tile 5's A SRAM cuts (x 126.54 to 127.11, the SRAM
-# ending at 127.024), and an M2 jog beside the SRAM's obstruction stayed a spacing marker for 60 passes; routed anew
-# on the same guide, with the other nets' wires kept, the net left two such markers. Each marker's box, grown by
-# eco_marker_keepout um on every side and cut back short of the standard cells around it (whose pins would lose
-# their access), is obstructed on its layer and the routing layers next to it (from M2 up), save on a layer where a
-# pin in the box lies. A marker on a standard cell gets none. The caller removes the obstructions after the last
-# route: they add no shape to the layout.
-proc eco_marker_keepouts {report} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set dbu [$block getDbUnitsPerMicron]
-  set grow [expr {round($::eco_marker_keepout * $dbu)}]
-  set routing {}
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      lappend routing [$layer getName]
-    }
-  }
-  set obstructions {}
-  set file [open $report r]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
-            x1 y1 x2 y2 layer_name]} {
-      continue
-    }
-    set mx1 [expr {round($x1 * $dbu)}]
-    set my1 [expr {round($y1 * $dbu)}]
-    set mx2 [expr {round($x2 * $dbu)}]
-    set my2 [expr {round($y2 * $dbu)}]
-    set bx1 [expr {$mx1 - $grow}]
-    set by1 [expr {$my1 - $grow}]
-    set bx2 [expr {$mx2 + $grow}]
-    set by2 [expr {$my2 + $grow}]
-    set index [lsearch -exact $routing $layer_name]
-    if {$index < 0} {
-      # A marker on a cut layer: its neighbours are the routing layers below and above it
-      set layer [$tech findLayer $layer_name]
-      if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
-        close $file
-        error "eco: marker on unknown layer $layer_name"
-      }
-      set index [lsearch -exact $routing [[$layer getLowerLayer] getName]]
-      set layers [lrange $routing $index [expr {$index + 1}]]
-    } else {
-      set layers [lrange $routing [expr {max($index - 1, 0)}] [expr {$index + 1}]]
-    }
-    set layers [lsearch -all -inline -not -exact $layers [lindex $routing 0]]
-    set on_cell 0
-    set pin_layers {}
-    foreach inst [$block getInsts] {
-      set ibox [$inst getBBox]
-      if {[$ibox xMax] <= $bx1 || [$ibox xMin] >= $bx2 || [$ibox yMax] <= $by1 || [$ibox yMin] >= $by2} {
-        continue
-      }
-      if {![[$inst getMaster] isBlock]} {
-        # Cut the box back to the side of the cell that faces the marker
-        if {[$ibox xMin] >= $mx2} {
-          set bx2 [$ibox xMin]
-        } elseif {[$ibox xMax] <= $mx1} {
-          set bx1 [$ibox xMax]
-        } elseif {[$ibox yMin] >= $my2} {
-          set by2 [$ibox yMin]
-        } elseif {[$ibox yMax] <= $my1} {
-          set by1 [$ibox yMax]
-        } else {
-          set on_cell 1
-          break
-        }
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set pbox [$iterm getBBox]
-        if {[$pbox xMax] <= $bx1 || [$pbox xMin] >= $bx2 || [$pbox yMax] <= $by1 || [$pbox yMin] >= $by2} {
-          continue
-        }
-        foreach mpin [[$iterm getMTerm] getMPins] {
-          foreach geometry [$mpin getGeometry] {
-            lappend pin_layers [[$geometry getTechLayer] getName]
-          }
-        }
-      }
-    }
-    if {$on_cell} {
-      continue
-    }
-    foreach name $layers {
-      if {$name ni $pin_layers} {
-        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $bx1 $by1 $bx2 $by2]
-      }
-    }
-  }
-  close $file
-  return $obstructions
 }
 
 # The signal nets that a detailed route's marker report names (lines "srcs: net:NAME ..."). A name that the block
