@@ -318,6 +318,22 @@ and corner with extracted parasitics.
      -
      - 0
      - equal to top-eco-10 round 1
+   * - top-eco-11 round 2
+     - ECO, routed with 1 marker; the retry on the same guide left 2; stopped
+     -
+     -
+     -
+     -
+     - 2
+     - net19904 beside tile 5's A SRAM
+   * - top-eco-12 round 2
+     - ECO, retry with routing obstructions left the same 2 markers; stopped
+     -
+     -
+     -
+     -
+     - 2
+     - the router reads no obstruction after its first call
    * - tile-signoff-4
      - sign-off of the tile rebuilt again, with loader_rule, PASS
      - +15.4

@@ -517,6 +517,63 @@ round 1 is an intermediate layout, and rounds 2 to 5 mend these.
 
 Round 2 (flow variant eco2) started at 22:12. Its edits equal those of top-eco-10's round 2 (1,093
 cells placed, 2,010 nets rerouted), and its detailed route, whose first pass took 26 minutes, was
-held again at one or two markers from about its 20th pass; at 23:21 it still read one. Whether the
-retry (the marked nets' wires destroyed and routed again, at most twice) clears it had not been
-seen when this record was committed; rounds 3 to 5 have not run.
+held again at one or two markers from about its 20th pass. That run was stopped at 23:25, in its
+route.
+
+Round 2 and its retry (top-eco-11, continued)
+---------------------------------------------
+
+The build folder was kept, and ``make top`` ran round 2 again from round 1's database at 23:41
+(commit 057c8b8). The summary's lines equal the stopped run's (21 clock buffers, 70 port registers
+moved, 32 slew repeaters, 1,093 cells placed, 2,010 nets rerouted). The detailed route's first
+three passes keep the other nets' wires (the router's incremental mode), yet each visits the whole
+die: 23, 23 and 6 minutes, down to 6,104, 410 and 305 violations. From pass 11 one marker stayed,
+and the route ended at pass 60, at 00:59, with it:
+
+::
+
+   violation type: Metal Spacing
+        srcs: inst:g_tile\[5\].u_a_buffer.u_sram.u_ram net:net19904
+        bbox = (127.0240, 30.9960) - (127.0390, 31.0140) on Layer M2
+
+net19904 is the output of round 2's slew repeater load_slew19904 (BUFx2_ASAP7_75t_SL at x 132.08,
+y 55.35, in the channel between tile 5's A SRAM and tile 5) to the D pins of bank_write_data[56]_reg
+and a_write_data[56]_reg (x 217.6 to 217.9, y 54.8 to 55.1, beside the B banks). The round's edits
+were repeated up to the route in a session of their own (3 threads, outside the build's stamps),
+and its incremental global route read there: the guide runs from the driver down M3 to y 35.3, west
+on M2 into the gcell column x 126.54 to 127.11, down M3 in that column to y 27.4, east on M4 under
+tile 5 to x 218.9 and up M5 to the loads. The SRAM ends at x 127.024, so that column has about
+0.09 um outside it, and the marker is an M2 jog of the net 15 nm from the SRAM's obstruction. No
+cell within 4 um of the marker was placed or moved by round 2.
+
+The retry of e524537 destroyed net19904's wire and routed again (01:00 to 02:06; again 23 and 22
+minutes for the first two passes, though one net was to be routed): it ended at pass 60 with two
+markers of the same kind on net19904 beside the SRAM, the one above and one at (127.0240, 32.6610)
+to (127.0390, 32.6790). On the same guide the net finds the same column. The round was stopped in
+its second retry, which could only repeat the first.
+
+Commit ad6ad10 gave the retry routing obstructions: each marker's box grown by 1.0 um, cut back
+short of the standard cells beside it, on its layer and the routing layers next to it (from M2 up,
+save a layer that a pin in the box uses), kept through the retries and removed after the last. For
+the markers above that made M2 and M3 obstructions over x 126.024 to 127.548 (the tap cells begin
+at 127.548), y 29.996 to 32.014 and y 31.661 to 33.679; run alone on the database of round 2's
+edits and global route (the session above), the procedure gave these boxes, and none for a marker
+placed over standard cells. Round 1 never enters the retry (no marker), so its database was kept
+and its stamp written for the new script's hash instead of a rerun.
+
+Round 2 ran again from 02:07 (top-eco-12 round 2, commit ad6ad10, 12 threads). Its first route
+repeated the one above (the same marker, at 03:31), and the retry with the two obstructions
+(03:31 to 04:31, 21 minutes for each of its first two passes) ended at pass 60 with the same two markers, to the
+nanometre, as the retry without them. The log shows why: the detailed router reads the design
+(DRT-0150, "Reading design") only at its first call in a session; later calls read the guides
+again (DRT-0157 at each call) and take the destroyed wires, but not obstructions made after the
+first call. The round was stopped in its second retry at 04:33, and 7cdd284 takes the obstructions
+out again.
+
+What can mend the marker, none of it yet run: a retry that edits the marked nets' guides, which
+the router reads at every call (the guide box of net19904 in the column that the SRAM cuts, moved
+one gcell away from the SRAM, to x 127.11 to 127.68, still meets the net's M2 and M4 guides); a
+retry in a session of its own, which reads obstructions; or less global-route capacity in gcells
+that a macro's edge cuts, which changes round 1 too. A test of the second call's guide reading on
+the tile's routed database stopped at its second call on DRT-1231 (a pin with no access point, on
+a net the test had not touched), so it decided nothing.

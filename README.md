@@ -16,7 +16,7 @@ The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS
 The top is **not signed off**. Its layout holds the corrected clock tree (`top-cts-9`), routed clean (`top-route-9`, `top-final-9`) and mended by five rounds of the ECO stage (`top-eco-9`, flow variants eco to eco5).
 The full sign-off of round 2 (`top-signoff-3`, recorded) is SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, routing, equivalence with the synthesised netlist and the RTL, bench, coverage, mutants, power and IR; open are hold at TT and FF (-13.7 ps, ld_valid into one register), slew on 14 pins, the port skew of clk (104 ps against 58.8), and gate simulation of one run through a fault of its simulator (a 'tool:' row, with an own event-driven check standing in).
 Rounds 3 and 4 were judged by sign-off's slack, clocks and electrical checks only: round 3 passed port skew and left hold -4.1 ps at FF, slew on 5 pins and clock slew at TT on 10 pins; round 4 left hold -6.35 ps at FF, slew on 1 pin and clock slew at TT on 7 pins (runs/top_eco.rst).
-Round 5 (eco5) is the layout that signoff/ctc_top.toml names. In the ECO's own view it meets setup (+0.07 ps at SS), hold (+6.96 ps at FF), slew and capacitance, with clock slew 56.4 ps at SS at worst; sign-off has not judged it. Its databases, with those of every earlier round, were lost with the build folder when the machine was replaced, before sign-off's checks on it ended. `make top` rebuilds the top from the committed files through the five rounds, and that rebuild is what the full sign-off will judge. On a first new machine it repeated the base layout exactly (top-final-10), ran round 1 and stopped in round 2 on one M2 spacing marker at a pin of tile 5's A SRAM (top-eco-10); the ECO's route now routes again, up to twice, the nets that a route's markers name, with their wires destroyed. On the present machine (2.0 GHz cores), with the top pinned at 12 threads, the base layout and round 1 repeat top-final-10 and top-eco-10's round 1 in every figure (top-final-11, 2 hours; top-eco-11, 91 minutes), and sign-off's slack, clocks and electrical checks on round 1 read the ECO's own figures. Round 2's detailed route had not ended when this status was committed: it was held again at one marker from about its 20th pass, so its retry had not yet been seen (runs/top_eco.rst).
+Round 5 (eco5) is the layout that signoff/ctc_top.toml names. In the ECO's own view it meets setup (+0.07 ps at SS), hold (+6.96 ps at FF), slew and capacitance, with clock slew 56.4 ps at SS at worst; sign-off has not judged it. Its databases, with those of every earlier round, were lost with the build folder when the machine was replaced, before sign-off's checks on it ended. `make top` rebuilds the top from the committed files through the five rounds, and that rebuild is what the full sign-off will judge. On a first new machine it repeated the base layout exactly (top-final-10), ran round 1 and stopped in round 2 on one M2 spacing marker at a pin of tile 5's A SRAM (top-eco-10); the ECO's route now routes again, up to twice, the nets that a route's markers name, with their wires destroyed. On the present machine (2.0 GHz cores), with the top pinned at 12 threads, the base layout and round 1 repeat top-final-10 and top-eco-10's round 1 in every figure (top-final-11, 2 hours; top-eco-11, 91 minutes), and sign-off's slack, clocks and electrical checks on round 1 read the ECO's own figures. Round 2 does not finish: its route leaves one M2 spacing marker beside tile 5's A SRAM, where the incremental global route guides a slew repeater's net down the gcell column that the SRAM's edge cuts; routing the net again on the same guide left two such markers (top-eco-11), and so did routing it again with obstructions round the markers (top-eco-12), since the detailed router reads no obstruction made after its first call in a session (runs/top_eco.rst). Rounds 3 to 5 of the rebuild have not run.
 Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own figures are in runs/signoff.csv. The figures below come from the commits up to 9a6f656 (ECO round 3 and before) and, for the tile's rebuild, 9773e4e; rounds 4 and 5 are described in runs/top_eco.rst, and runs/ describes each run.
 
 | target | specification | measured | source |
@@ -40,7 +40,7 @@ Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own 
 | coverage | 90% lines and branches | tile 100%/100%, top 99.1%/98.5% | tile-signoff-2, top-signoff-2 and -3 |
 | four-state reset | no unknown control output after reset | none in 729 clk and 85 cfg_clk samples | `make check-xcheck` |
 | register access lost to a clk reset | lost, csr_rdata 0, ERROR bit 6 | 3 of 3 cases pass in event-driven gate-level simulation of the final netlist | `make check-csr-lost` on top-eco-9 round 3 |
-| CI | green, about 20 minutes | 13 of 13 steps in a fresh clone with an empty HOME: in 21 minutes at 1d1d2da and at bff0444, in about 19 minutes at bedd6f3, in about 28 minutes at 49534a0 (beside an ECO route), in 8 minutes at 9773e4e (beside the top's rebuild), and in 23 minutes at 08c6840 on a machine with 2.0 GHz cores (beside an ECO round) | `bash .ci/run` |
+| CI | green, about 20 minutes | 13 of 13 steps in a fresh clone with an empty HOME: in 21 minutes at 1d1d2da and at bff0444, in about 19 minutes at bedd6f3, in about 28 minutes at 49534a0 (beside an ECO route), in 8 minutes at 9773e4e (beside the top's rebuild), in 23 minutes at 08c6840 on a machine with 2.0 GHz cores (beside an ECO round), and in 18 minutes at ad6ad10 (niced, beside an ECO round; 7cdd284 differs from it only in the ECO script, which CI does not run) | `bash .ci/run` |
 
 ## Closed and open
 
@@ -58,7 +58,7 @@ Closed:
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
 Open (each sign-off miss is a row of signoff/pending with its figure; the rows give round 4's sign-off figures, since round 5 has none yet):
-- The top's layout must be rebuilt through eco5: the databases of top-eco-9 were lost with the build folder. The rebuild (`make top`) has repeated the base layout and round 1 (top-final-11, top-eco-11); round 2 ends its first detailed route with one marker, as in top-eco-10, and its retry (the marked nets routed again) has not yet been seen to clear it. Until the rebuild reaches eco5, sign-off can judge only the rounds built.
+- The top's layout must be rebuilt through eco5: the databases of top-eco-9 were lost with the build folder. The rebuild (`make top`) has repeated the base layout and round 1 (top-final-11, top-eco-11); round 2 stops on one M2 spacing marker beside tile 5's A SRAM (net19904, guided down the gcell column that the SRAM's edge cuts). Neither retry tried clears it: the marked net routed again on its guide (e524537), nor with routing obstructions round the markers (ad6ad10, taken out by 7cdd284: the detailed router does not read obstructions made after its first call). Not yet tried: moving the marked net's guide off the cut column before the retry (the router reads guides at every call), a retry in a session of its own, or less global-route capacity in gcells cut by a macro's edge. Until the rebuild reaches eco5, sign-off can judge only the rounds built.
 - Round 5 has not been judged by sign-off. Round 4, its input, read hold -6.35 ps at FF on 28 endpoints (a copy of a clock buffer loaded a clock gate's weak output and made its branch later), slew on 1 pin at SS (0.3263 ns) and clock slew at TT up to 96.0 ps on 7 pins (driver copies that fell beside their drivers, the point on the way lying over a macro). Round 5 takes the copies out, puts a buffer at each far cluster, upsizes the slew driver and repairs hold last; the ECO's own view then reads no miss but clock slew of 56.4 ps at SS on the two SRAM write registers (runs/top_eco.rst).
 - No rule deck has run on rounds 3 to 5, and no full sign-off run has been recorded on them.
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on rounds 2 and 3, on the rebuilt round 1 (top-eco-10, sign-off 1.6d) and on the base layout rebuilt at 12 threads (top-final-11) with the same result; `make check-csr-lost` stands in and passes on round 3.
@@ -66,7 +66,7 @@ Open (each sign-off miss is a row of signoff/pending with its figure; the rows g
 - The grid generator's missing via stacks are mended in the ECO; they belong in the floorplan's grid script, which would need the top rebuilt from its floorplan.
 - The bench run loader_rule (the tightest legal fill order, then the hang that breaking the rule causes and its recovery by rst_n) passes in sign-off's bench and coverage checks at both levels and in gate simulation of the rebuilt round 1 (build/so/tile_loader, build/so/top_loader, at 912e905 plus the run), and in the tile's full sign-off tile-signoff-4, whose mutants it joined (it caught none of the four survivors). The top's mutants with it (top-mutants-4, sign-off's mutants check alone) catch 28 of 30 and 19 of 20, with the same three survivors.
 - `make signoff` has not been run through from a clean checkout, so its duration is not measured. Its parts, run separately from an empty build folder on the present machine (2.0 GHz cores), took 49 minutes for the tile to its views, 37 minutes for the tile's full sign-off (3 jobs, beside the top), 2 hours for the top to its base GDS and 91 minutes for ECO round 1; round 2 took over 70 minutes to the end of its first route. With five rounds and the top's full sign-off (52 to 80 minutes on earlier machines), an estimate from these parts is about 12 hours on this machine; on the faster machine before it the same parts took 18 and 56 minutes and 42 minutes a round.
-- Known weaknesses: mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); the top's register clock arrivals spread over 282 ps at SS on round 3, the latest behind the ECO's clock repeaters; hold repair needs thousands of buffers (13,933 timing repair buffers in the top after round 1); an ECO round takes 70 to 90 minutes, most of it in a detailed route whose first pass visits every net, so the five rounds bound a rebuild of the top; ECO rounds 3 and 4 ended, after writing their results, with corrupted command names, since eco.tcl was edited while they ran and OpenROAD reads a script as it runs it; each round now runs a copy taken at its start.
+- Known weaknesses: mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); the top's register clock arrivals spread over 282 ps at SS on round 3, the latest behind the ECO's clock repeaters; hold repair needs thousands of buffers (13,933 timing repair buffers in the top after round 1); an ECO round takes 70 to 90 minutes, most of it in a detailed route whose first two passes visit the whole die even when the other nets' wires are kept (21 to 27 minutes each at 12 threads on 2.0 GHz cores), so the five rounds bound a rebuild of the top and each retry of a route costs about an hour; ECO rounds 3 and 4 ended, after writing their results, with corrupted command names, since eco.tcl was edited while they ran and OpenROAD reads a script as it runs it; each round now runs a copy taken at its start.
 
 ## RTL freeze
 
