@@ -19,7 +19,8 @@
 # Unchanged nets keep their extracted parasitics, and changed ones are timed without their wires until the round
 # extracts again; the margins allow for that. A round places only new and resized cells, destroys the wires of nets
 # whose pins changed or moved, routes them again (incremental global route, then detailed route; a route that
-# leaves markers runs again, up to eco_route_retries times, with the wires of the nets that they name destroyed) and
+# leaves markers runs again, up to eco_route_retries times, with the wires of the nets that they name destroyed and
+# their guides moved out of gcells that the edge of a macro beside the marker cuts) and
 # extracts the whole level. A detailed route costs 70 to 80 minutes here, so a further round runs only while something is still
 # missed, up to eco_rounds. Each state's figures go to ECO_SUMMARY, one line a figure.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -242,8 +243,8 @@ proc eco_route {snapshot label} {
   set violations [drt::detailed_route_num_drvs]
   puts $summary "$label route_violations $violations"
   flush $summary
-  # A marker left at a pin (top-eco-10 round 2: one M2 spacing marker at a pin of an SRAM, on a net that the round
-  # had not touched) is mended by routing the nets that the markers name again from their guides
+  # A marker that the route leaves is mended by routing the nets that the markers name again, with their guides moved
+  # out of the gcells that a macro's edge cuts where the marker lies beside that macro (eco_marker_guides)
   for {set retry 1} {$violations != 0 && $retry <= $::eco_route_retries} {incr retry} {
     set marked [eco_marker_nets $report]
     puts $summary "$label retry${retry}_marker_nets [llength $marked]"
@@ -256,6 +257,8 @@ proc eco_route {snapshot label} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    puts $summary "$label retry${retry}_guides_moved [eco_marker_guides $report]"
+    flush $summary
     file rename -force $report $report.$retry
     detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
     set violations [drt::detailed_route_num_drvs]
@@ -267,6 +270,89 @@ proc eco_route {snapshot label} {
     orfs_write_db $::env(RESULTS_DIR)/6_0_eco_${label}_violations.odb
     error "eco: $violations routing violations after $label, database in 6_0_eco_${label}_violations.odb"
   }
+}
+
+# Moves the guides of nets that a marker beside a macro names out of the gcells that the macro's edge cuts, and
+# returns how many it moved. top-eco-11 round 2: the global route guided net19904 down the gcell column that the
+# edge of tile 5's A SRAM cuts (x 126.54 to 127.11, the SRAM ending at 127.024); its M2 jogs there stayed spacing
+# markers beside the SRAM's obstruction for 60 passes, and again when the net alone was routed anew on that guide.
+# The detailed router reads the guides again at each call (obstructions made after its first call it does not
+# read). A guide box of such a net that straddles an edge of the macro and is at most a gcell and a half across it
+# moves one box width away from the macro; longer boxes stay, and the moved boxes still meet them.
+proc eco_marker_guides {report} {
+  set block [ord::get_db_block]
+  set moved 0
+  set file [open $report r]
+  set pairs {}
+  set insts {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set insts {}
+      set nets {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^inst:(.+)$} $source -> name]} {
+          set inst [$block findInst $name]
+          if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+          }
+          if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            lappend insts $inst
+          }
+        } elseif {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+          }
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+          }
+        }
+      }
+      foreach inst $insts {
+        foreach net $nets {
+          if {[list $inst $net] ni $pairs} {
+            lappend pairs [list $inst $net]
+          }
+        }
+      }
+    }
+  }
+  close $file
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set limit [expr {$step * 3 / 2}]
+  foreach pair $pairs {
+    lassign $pair inst net
+    set m [$inst getBBox]
+    foreach guide [$net getGuides] {
+      set b [$guide getBox]
+      set w [expr {[$b xMax] - [$b xMin]}]
+      set h [expr {[$b yMax] - [$b yMin]}]
+      set dx 0
+      set dy 0
+      set beside_y [expr {[$b yMax] > [$m yMin] && [$b yMin] < [$m yMax]}]
+      set beside_x [expr {[$b xMax] > [$m xMin] && [$b xMin] < [$m xMax]}]
+      if {$beside_y && $w <= $limit && [$b xMin] < [$m xMax] && [$b xMax] > [$m xMax]} {
+        set dx $w
+      } elseif {$beside_y && $w <= $limit && [$b xMin] < [$m xMin] && [$b xMax] > [$m xMin]} {
+        set dx [expr {-$w}]
+      } elseif {$beside_x && $h <= $limit && [$b yMin] < [$m yMax] && [$b yMax] > [$m yMax]} {
+        set dy $h
+      } elseif {$beside_x && $h <= $limit && [$b yMin] < [$m yMin] && [$b yMax] > [$m yMin]} {
+        set dy [expr {-$h}]
+      }
+      if {$dx == 0 && $dy == 0} {
+        continue
+      }
+      set box [odb::new_Rect [expr {[$b xMin] + $dx}] [expr {[$b yMin] + $dy}] [expr {[$b xMax] + $dx}] \
+        [expr {[$b yMax] + $dy}]]
+      odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $box [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      incr moved
+    }
+  }
+  return $moved
 }
 
 # The signal nets that a detailed route's marker report names (lines "srcs: net:NAME ..."). A name that the block
