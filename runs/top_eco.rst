@@ -570,10 +570,17 @@ again (DRT-0157 at each call) and take the destroyed wires, but not obstructions
 first call. The round was stopped in its second retry at 04:33, and 7cdd284 takes the obstructions
 out again.
 
-What can mend the marker, none of it yet run: a retry that edits the marked nets' guides, which
-the router reads at every call (the guide box of net19904 in the column that the SRAM cuts, moved
-one gcell away from the SRAM, to x 127.11 to 127.68, still meets the net's M2 and M4 guides); a
-retry in a session of its own, which reads obstructions; or less global-route capacity in gcells
+Commit 8e18488 edits the guides instead, which the router reads at every call: before a retry, each guide box of a net that a marker
+beside a macro names, straddling an edge of that macro and at most a gcell and a half across it,
+moves one box width away from the macro. Run alone on a database of round 2's edits and global
+route (made again, 12 threads, outside the build's stamps) with the markers of top-eco-12, it moved
+net19904's three boxes in the column x 126.54 to 127.11 (M3 from y 27.36 to 35.91, and the M3 and
+M2 turns at its ends) to x 127.11 to 127.68, where they still meet the net's long M2 box at y 35.3
+and M4 box at y 27.4; for a marker that names no macro it moved none. It has not yet run in a
+round's route. Round 1 never enters the retry, so its stamp was again written for the new
+script's hash; ``make top`` goes on from round 2.
+
+Other remedies, not run: a retry in a session of its own, which reads obstructions; or less global-route capacity in gcells
 that a macro's edge cuts, which changes round 1 too. A test of the second call's guide reading on
 the tile's routed database stopped at its second call on DRT-1231 (a pin with no access point, on
 a net the test had not touched), so it decided nothing.

@@ -58,7 +58,7 @@ Closed:
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
 Open (each sign-off miss is a row of signoff/pending with its figure; the rows give round 4's sign-off figures, since round 5 has none yet):
-- The top's layout must be rebuilt through eco5: the databases of top-eco-9 were lost with the build folder. The rebuild (`make top`) has repeated the base layout and round 1 (top-final-11, top-eco-11); round 2 stops on one M2 spacing marker beside tile 5's A SRAM (net19904, guided down the gcell column that the SRAM's edge cuts). Neither retry tried clears it: the marked net routed again on its guide (e524537), nor with routing obstructions round the markers (ad6ad10, taken out by 7cdd284: the detailed router does not read obstructions made after its first call). Not yet tried: moving the marked net's guide off the cut column before the retry (the router reads guides at every call), a retry in a session of its own, or less global-route capacity in gcells cut by a macro's edge. Until the rebuild reaches eco5, sign-off can judge only the rounds built.
+- The top's layout must be rebuilt through eco5: the databases of top-eco-9 were lost with the build folder. The rebuild (`make top`) has repeated the base layout and round 1 (top-final-11, top-eco-11); round 2 stops on one M2 spacing marker beside tile 5's A SRAM (net19904, guided down the gcell column that the SRAM's edge cuts). Neither retry tried clears it: the marked net routed again on its guide (e524537), nor with routing obstructions round the markers (ad6ad10, taken out by 7cdd284: the detailed router does not read obstructions made after its first call). 8e18488 moves the marked nets' guide boxes out of gcells that the macro's edge cuts before the retry (the router reads guides at every call); on the database of round 2's global route it moves net19904's three boxes in the cut column one gcell away from the SRAM, but it has not yet run in a round's route. Not tried: a retry in a session of its own, or less global-route capacity in gcells cut by a macro's edge. Until the rebuild reaches eco5, sign-off can judge only the rounds built.
 - Round 5 has not been judged by sign-off. Round 4, its input, read hold -6.35 ps at FF on 28 endpoints (a copy of a clock buffer loaded a clock gate's weak output and made its branch later), slew on 1 pin at SS (0.3263 ns) and clock slew at TT up to 96.0 ps on 7 pins (driver copies that fell beside their drivers, the point on the way lying over a macro). Round 5 takes the copies out, puts a buffer at each far cluster, upsizes the slew driver and repairs hold last; the ECO's own view then reads no miss but clock slew of 56.4 ps at SS on the two SRAM write registers (runs/top_eco.rst).
 - No rule deck has run on rounds 3 to 5, and no full sign-off run has been recorded on them.
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on rounds 2 and 3, on the rebuilt round 1 (top-eco-10, sign-off 1.6d) and on the base layout rebuilt at 12 threads (top-final-11) with the same result; `make check-csr-lost` stands in and passes on round 3.
