@@ -172,13 +172,20 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 TOP_RESULTS := build/ctc_top/results/asap7/ctc_top
 TOP_REPORTS := build/ctc_top/reports/asap7/ctc_top
 TOP_FINAL := $(TOP_RESULTS)/eco5
-# $(call top_eco,VARIANT,ROUND,INPUT VARIANT)
-top_eco = mkdir -p $(TOP_REPORTS)/$(1) && cp flow/scripts/eco.tcl $(TOP_REPORTS)/$(1)/eco.tcl && \
-  $(call flow_orfs,ctc_top,run FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/$(TOP_REPORTS)/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-    ECO_IN=../$(3)/6_final.odb ECO_IN_SDC=../$(3)/6_final.sdc ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/$(3)/6_final.spef \
+# $(call top_eco_run,VARIANT,ROUND,INPUT VARIANT,DATABASE,LOG STEM,MORE SETTINGS)
+top_eco_run = $(call flow_orfs,ctc_top,run FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/$(TOP_REPORTS)/$(1)/eco.tcl \
+    RUN_LOG_NAME_STEM=$(5) ECO_IN=$(4) ECO_IN_SDC=../$(3)/6_final.sdc ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/$(3)/6_final.spef \
     ECO_FIRST_ROUND=$(2) ECO_LAST_ROUND=$(2) ECO_SETTINGS=$(CURDIR)/flow/ctc_top/eco_settings.tcl \
     ECO_EXTRACT_TCL=$(CURDIR)/flow/scripts/eco_extract.tcl \
-    ECO_SUMMARY=$(CURDIR)/$(TOP_REPORTS)/$(1)/eco_summary.txt) && \
+    ECO_SUMMARY=$(CURDIR)/$(TOP_REPORTS)/$(1)/eco_summary.txt $(6))
+# $(call top_eco,VARIANT,ROUND,INPUT VARIANT): a round's session; if its route left markers (it then writes
+# 6_0_eco_roundN_violations.odb and fails), a repair session of its own routes their nets again and ends the round
+top_eco_markers = $(TOP_RESULTS)/$(1)/6_0_eco_round$(2)_violations.odb
+top_eco = mkdir -p $(TOP_REPORTS)/$(1) && cp flow/scripts/eco.tcl $(TOP_REPORTS)/$(1)/eco.tcl && \
+  rm -f $(call top_eco_markers,$(1),$(2)) && \
+  { $(call top_eco_run,$(1),$(2),$(3),../$(3)/6_final.odb,6_0_eco) || \
+    { test -f $(call top_eco_markers,$(1),$(2)) && \
+      $(call top_eco_run,$(1),$(2),$(3),6_0_eco_round$(2)_violations.odb,6_0_eco_repair,ECO_REPAIR_ROUND=$(2)); }; } && \
   $(call flow_orfs,ctc_top,FLOW_VARIANT=$(1) do-6_final.sdc do-6_report)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/final.done

@@ -18,6 +18,9 @@ set eco_hold_margin 8.0
 set eco_rounds 5
 # Further detailed routes of a round that left markers, each after the wires of the markers' nets are destroyed
 set eco_route_retries 2
+# In the repair session of a round whose route left markers, each marker's box grown by this much (um) is kept free
+# of wires on its layer and the routing layers next to it, so that the marked nets are routed round it
+set eco_marker_keepout 1.0
 # The core grid's via stack from its M2 rails to its M5 straps, lowest first, as pdngen names it
 set eco_rail_stack {VIA23_1_3_36_36 VIA34_1_2_58_52 VIA45_1_2_58_58}
 # Leaves with a port register of clk ahead of the port registers' mean by more than eco_port_early (ps, at the slow

@@ -20,7 +20,8 @@
 # extracts again; the margins allow for that. A round places only new and resized cells, destroys the wires of nets
 # whose pins changed or moved, routes them again (incremental global route, then detailed route; a route that
 # leaves markers runs again, up to eco_route_retries times, with the wires of the nets that they name destroyed and
-# their guides moved out of gcells that the edge of a macro beside the marker cuts) and
+# their guides moved out of gcells that the edge of a macro beside the marker cuts; markers still left end the
+# session with the database written, and a repair session routes their nets again round obstructions) and
 # extracts the whole level. A detailed route costs 70 to 80 minutes here, so a further round runs only while something is still
 # missed, up to eco_rounds. Each state's figures go to ECO_SUMMARY, one line a figure.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -46,7 +47,9 @@ set clock_buffer [[ord::get_db] findMaster $eco_clock_buffer]
 if {$clock_buffer eq "NULL"} {
   error "eco: no master $eco_clock_buffer"
 }
-set summary [open $::env(ECO_SUMMARY) w]
+# A repair session (ECO_REPAIR_ROUND, below) adds its lines to those of the round's first session
+set repair [env_var_exists_and_non_empty ECO_REPAIR_ROUND]
+set summary [open $::env(ECO_SUMMARY) [expr {$repair ? "a" : "w"}]]
 
 proc eco_read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
@@ -353,6 +356,134 @@ proc eco_marker_guides {report} {
     }
   }
   return $moved
+}
+
+# Routing obstructions round the markers that a round's first session left, for the repair session. Each marker's
+# box, grown by eco_marker_keepout um on every side and cut back short of the standard cells around it (whose pins
+# would lose their access), is obstructed on its layer and the routing layers next to it (from M2 up), save on a
+# layer where a pin in the box lies. A marker on a standard cell gets none. The detailed router reads obstructions
+# only at its first call in a session (top-eco-12 round 2: made before a second call, they changed nothing), so they
+# are made in a session of their own before its only route, and removed after it: they add no shape to the layout.
+proc eco_marker_keepouts {report} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round($::eco_marker_keepout * $dbu)}]
+  set routing {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend routing [$layer getName]
+    }
+  }
+  set obstructions {}
+  set file [open $report r]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+            x1 y1 x2 y2 layer_name]} {
+      continue
+    }
+    set mx1 [expr {round($x1 * $dbu)}]
+    set my1 [expr {round($y1 * $dbu)}]
+    set mx2 [expr {round($x2 * $dbu)}]
+    set my2 [expr {round($y2 * $dbu)}]
+    set bx1 [expr {$mx1 - $grow}]
+    set by1 [expr {$my1 - $grow}]
+    set bx2 [expr {$mx2 + $grow}]
+    set by2 [expr {$my2 + $grow}]
+    set index [lsearch -exact $routing $layer_name]
+    if {$index < 0} {
+      # A marker on a cut layer: its neighbours are the routing layers below and above it
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+        close $file
+        error "eco: marker on unknown layer $layer_name"
+      }
+      set index [lsearch -exact $routing [[$layer getLowerLayer] getName]]
+      set layers [lrange $routing $index [expr {$index + 1}]]
+    } else {
+      set layers [lrange $routing [expr {max($index - 1, 0)}] [expr {$index + 1}]]
+    }
+    set layers [lsearch -all -inline -not -exact $layers [lindex $routing 0]]
+    set on_cell 0
+    set pin_layers {}
+    foreach inst [$block getInsts] {
+      set ibox [$inst getBBox]
+      if {[$ibox xMax] <= $bx1 || [$ibox xMin] >= $bx2 || [$ibox yMax] <= $by1 || [$ibox yMin] >= $by2} {
+        continue
+      }
+      if {![[$inst getMaster] isBlock]} {
+        # Cut the box back to the side of the cell that faces the marker
+        if {[$ibox xMin] >= $mx2} {
+          set bx2 [$ibox xMin]
+        } elseif {[$ibox xMax] <= $mx1} {
+          set bx1 [$ibox xMax]
+        } elseif {[$ibox yMin] >= $my2} {
+          set by2 [$ibox yMin]
+        } elseif {[$ibox yMax] <= $my1} {
+          set by1 [$ibox yMax]
+        } else {
+          set on_cell 1
+          break
+        }
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set pbox [$iterm getBBox]
+        if {[$pbox xMax] <= $bx1 || [$pbox xMin] >= $bx2 || [$pbox yMax] <= $by1 || [$pbox yMin] >= $by2} {
+          continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            lappend pin_layers [[$geometry getTechLayer] getName]
+          }
+        }
+      }
+    }
+    if {$on_cell} {
+      continue
+    }
+    foreach name $layers {
+      if {$name ni $pin_layers} {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $bx1 $by1 $bx2 $by2]
+      }
+    }
+  }
+  close $file
+  return $obstructions
+}
+
+# The repair session of a round whose first session ended with markers (6_0_eco_LABEL_violations.odb): the nets
+# that the markers name lose their wires and are routed again, the first route of this session, round obstructions
+# at the markers (eco_marker_keepouts). top-eco-13 round 2: the marker beside tile 5's A SRAM outlived the first
+# route and both retries of its session, the second with the net's guides moved a gcell off the SRAM's edge.
+proc eco_repair_route {label} {
+  global summary
+  set report $::env(REPORTS_DIR)/eco_${label}_drc.rpt
+  set marked [eco_marker_nets $report]
+  set keepouts [eco_marker_keepouts $report]
+  puts $summary "$label repair_marker_nets [llength $marked]"
+  puts $summary "$label repair_keepouts [llength $keepouts]"
+  flush $summary
+  if {[llength $marked] == 0 || [llength $keepouts] == 0} {
+    error "eco: the markers of $report name no net or lie where no obstruction can be made"
+  }
+  foreach net $marked {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file rename -force $report $report.first
+  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts $summary "$label repair_route_violations $violations"
+  flush $summary
+  if {$violations != 0} {
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_${label}_repair_violations.odb
+    error "eco: $violations routing violations after the repair of $label, see $report"
+  }
 }
 
 # The signal nets that a detailed route's marker report names (lines "srcs: net:NAME ..."). A name that the block
@@ -1025,88 +1156,101 @@ proc eco_clean {} {
 }
 
 # START
-# Unchanged nets keep their extracted parasitics. The resizer cannot estimate nets on top of extracted ones
-# (EST-0104), so a net that a repair makes or changes is timed without its wire until the next extraction.
-if {[env_var_exists_and_non_empty ECO_SPEF]} {
-  eco_read_parasitics $::env(ECO_SPEF)
-} else {
-  eco_extract $::env(RESULTS_DIR)/$::env(ECO_IN) eco_0
-}
-eco_constrain
-eco_report routed
-remove_fillers
-foreach net_name {VDD VSS} {
-  puts $summary "routed ${net_name}_rail_stacks_added [eco_rail_vias $net_name]"
-}
-flush $summary
-
-# Each round mends what is left, routes the changed nets and extracts again, until all is met or the rounds end.
-# ECO_FIRST_ROUND continues from a database that an earlier round wrote (6_0_eco_roundN.odb, with its SPEF), and
-# ECO_LAST_ROUND stops early, so that each round can run in a flow variant of its own.
-set first_round [expr {[env_var_exists_and_non_empty ECO_FIRST_ROUND] ? $::env(ECO_FIRST_ROUND) : 1}]
-set last_round $eco_rounds
-if {[env_var_exists_and_non_empty ECO_LAST_ROUND]} {
-  set last_round [expr {min($::env(ECO_LAST_ROUND), $eco_rounds)}]
-}
-for {set round $first_round} {$round <= $last_round && ![eco_clean]} {incr round} {
+# A repair session (ECO_REPAIR_ROUND, with ECO_IN the round's 6_0_eco_roundN_violations.odb) routes the marked
+# nets again and ends the round: it writes the round's database, extracts it and reads its timing; the SDC is read
+# once those first parasitics are.
+if {$repair} {
+  set round $::env(ECO_REPAIR_ROUND)
   set label round$round
-  set snapshot [eco_snapshot]
-  global_route -start_incremental
-  set extracted [expr {$round >= $eco_extracted_round}]
-  set unfold [expr {$round >= $eco_unfold_round}]
-  if {$unfold} {
-    puts $summary "$label copies_unfolded [eco_unfold_copies]"
-  } elseif {$extracted} {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
-    eco_report ${label}_hold
-  } else {
-    lassign [eco_slow_clock_nets] clock_nets over worst
-    set clock_buffers 0
-    foreach net_name $clock_nets {
-      incr clock_buffers [eco_split_clock_net $net_name]
-    }
-    puts $summary "$label clock_buffers_added $clock_buffers"
-  }
-  if {!$unfold} {
-    lassign [eco_port_skew] port_registers port_mean early_nets port_buffers late_registers port_moved
-    puts $summary "$label port_registers $port_registers"
-    puts $summary "$label port_mean_ps $port_mean"
-    puts $summary "$label port_early_nets $early_nets"
-    puts $summary "$label port_buffers_added $port_buffers"
-    puts $summary "$label port_late_registers $late_registers"
-    puts $summary "$label port_registers_moved $port_moved"
-    lassign [eco_port_spread] registers mean first last
-    puts $summary "$label port_spread_ps [format {%.1f %.1f} [expr {$first - $mean}] [expr {$last - $mean}]]"
-  }
-  if {$extracted && !$unfold} {
-    # Nets that the port step changed are timed without wires and read fast here: only slew that was measured counts
-    lassign [eco_slow_clock_nets] clock_nets over worst
-    set clock_buffers 0
-    foreach net_name $clock_nets {
-      incr clock_buffers [eco_copy_clock_net $net_name]
-    }
-    puts $summary "$label clock_copies_added $clock_buffers"
-  }
-  lassign [eco_slew_repeaters] slew_nets slew_buffers
-  puts $summary "$label slew_pins $slew_nets"
-  puts $summary "$label slew_buffers_added $slew_buffers"
-  flush $summary
-  # In round eco_extracted_round no resizer repair follows the edits: after its hold repair the resizer stops on the
-  # global routes of nets that it changed (RSZ-0074 in repair_design, top-eco-9 round 4's first two tries, also with
-  # the incremental route ended and restarted between). Hold repair, when it comes last, leaves no later step to stop.
-  if {!$extracted} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-  }
-  if {!$extracted || $unfold} {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
-  }
-  eco_report ${label}_edits
-  puts $summary "$label cells_placed [eco_place $snapshot]"
-  eco_route $snapshot $label
+  eco_repair_route $label
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco_$label.odb
   eco_extract $::env(RESULTS_DIR)/6_0_eco_$label.odb eco_$round
+  eco_constrain
   eco_report $label
+} else {
+  # Unchanged nets keep their extracted parasitics. The resizer cannot estimate nets on top of extracted ones
+  # (EST-0104), so a net that a repair makes or changes is timed without its wire until the next extraction.
+  if {[env_var_exists_and_non_empty ECO_SPEF]} {
+    eco_read_parasitics $::env(ECO_SPEF)
+  } else {
+    eco_extract $::env(RESULTS_DIR)/$::env(ECO_IN) eco_0
+  }
+  eco_constrain
+  eco_report routed
+  remove_fillers
+  foreach net_name {VDD VSS} {
+    puts $summary "routed ${net_name}_rail_stacks_added [eco_rail_vias $net_name]"
+  }
+  flush $summary
+
+  # Each round mends what is left, routes the changed nets and extracts again, until all is met or the rounds end.
+  # ECO_FIRST_ROUND continues from a database that an earlier round wrote (6_0_eco_roundN.odb, with its SPEF), and
+  # ECO_LAST_ROUND stops early, so that each round can run in a flow variant of its own.
+  set first_round [expr {[env_var_exists_and_non_empty ECO_FIRST_ROUND] ? $::env(ECO_FIRST_ROUND) : 1}]
+  set last_round $eco_rounds
+  if {[env_var_exists_and_non_empty ECO_LAST_ROUND]} {
+    set last_round [expr {min($::env(ECO_LAST_ROUND), $eco_rounds)}]
+  }
+  for {set round $first_round} {$round <= $last_round && ![eco_clean]} {incr round} {
+    set label round$round
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    set extracted [expr {$round >= $eco_extracted_round}]
+    set unfold [expr {$round >= $eco_unfold_round}]
+    if {$unfold} {
+      puts $summary "$label copies_unfolded [eco_unfold_copies]"
+    } elseif {$extracted} {
+      repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
+      eco_report ${label}_hold
+    } else {
+      lassign [eco_slow_clock_nets] clock_nets over worst
+      set clock_buffers 0
+      foreach net_name $clock_nets {
+        incr clock_buffers [eco_split_clock_net $net_name]
+      }
+      puts $summary "$label clock_buffers_added $clock_buffers"
+    }
+    if {!$unfold} {
+      lassign [eco_port_skew] port_registers port_mean early_nets port_buffers late_registers port_moved
+      puts $summary "$label port_registers $port_registers"
+      puts $summary "$label port_mean_ps $port_mean"
+      puts $summary "$label port_early_nets $early_nets"
+      puts $summary "$label port_buffers_added $port_buffers"
+      puts $summary "$label port_late_registers $late_registers"
+      puts $summary "$label port_registers_moved $port_moved"
+      lassign [eco_port_spread] registers mean first last
+      puts $summary "$label port_spread_ps [format {%.1f %.1f} [expr {$first - $mean}] [expr {$last - $mean}]]"
+    }
+    if {$extracted && !$unfold} {
+      # Nets that the port step changed are timed without wires and read fast here: only slew that was measured counts
+      lassign [eco_slow_clock_nets] clock_nets over worst
+      set clock_buffers 0
+      foreach net_name $clock_nets {
+        incr clock_buffers [eco_copy_clock_net $net_name]
+      }
+      puts $summary "$label clock_copies_added $clock_buffers"
+    }
+    lassign [eco_slew_repeaters] slew_nets slew_buffers
+    puts $summary "$label slew_pins $slew_nets"
+    puts $summary "$label slew_buffers_added $slew_buffers"
+    flush $summary
+    # In round eco_extracted_round no resizer repair follows the edits: after its hold repair the resizer stops on the
+    # global routes of nets that it changed (RSZ-0074 in repair_design, top-eco-9 round 4's first two tries, also with
+    # the incremental route ended and restarted between). Hold repair, when it comes last, leaves no later step to stop.
+    if {!$extracted} {
+      repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+      repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    }
+    if {!$extracted || $unfold} {
+      repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent 20
+    }
+    eco_report ${label}_edits
+    puts $summary "$label cells_placed [eco_place $snapshot]"
+    eco_route $snapshot $label
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_$label.odb
+    eco_extract $::env(RESULTS_DIR)/6_0_eco_$label.odb eco_$round
+    eco_report $label
+  }
 }
 
 # FINISH
