@@ -334,6 +334,14 @@ and corner with extracted parasitics.
      -
      - 2
      - the router reads no obstruction after its first call
+   * - top-eco-13 round 2
+     - ECO: 1 marker after the first route and both retries (guides moved); routed clean by the repair session (a6a5ea7)
+     - -17.91
+     -
+     - -41.54
+     -
+     - 0
+     - hold at FF; 3 slew pins, clock slew 140.9 ps at TT on 43 pins (sign-off's checks, build/so/top_eco13_r2)
    * - tile-signoff-4
      - sign-off of the tile rebuilt again, with loader_rule, PASS
      - +15.4

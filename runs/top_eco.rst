@@ -584,3 +584,61 @@ Other remedies, not run: a retry in a session of its own, which reads obstructio
 that a macro's edge cuts, which changes round 1 too. A test of the second call's guide reading on
 the tile's routed database stopped at its second call on DRT-1231 (a pin with no access point, on
 a net the test had not touched), so it decided nothing.
+
+
+Round 2 ends in a repair session (top-eco-13)
+=============================================
+
+``make top`` ran round 2 again from its start at 05:26 (top-eco-13, commit 8e18488, 12 threads).
+Its edits repeat those above line for line (21 clock buffers, 70 port registers moved, 32 slew
+repeaters, 1,093 cells placed, 2,010 nets rerouted), and its first route ended at 06:44 with the
+same marker. The first retry moved net19904's three guide boxes out of the cut column, as in the
+offline test, and routed the net again (06:44 to 07:36); it ended with the same marker, to the
+nanometre. The second retry moved no box, since none still straddled the edge, and ended the same
+(07:36 to 08:25). The session then wrote 6_0_eco_round2_violations.odb and stopped.
+
+The net's wire in that database was read in a session of its own (3 threads, a script outside the
+build). The moved boxes are where they were meant to be, but the net's long M2 box (y 35.3) and M4
+box (y 27.4) still begin at x 126.54, inside the cut column, and the wire winds down the 0.5 um
+between the SRAM's edge and the tap cells: M3 on x 127.161, 127.305 and 127.485, M4 jogs at
+x 127.308 and M2 jogs at y 29.385 and 34.677. In the crowded channel beside the SRAM the router
+found no other way down, on either guide.
+
+Commit a6a5ea7 ends such a round in a repair session of its own. When a round's session fails
+with its violations database written, the recipe runs a second session on that database
+(ECO_REPAIR_ROUND): the marked nets lose their wires, and each marker's box grown by 1.0 um
+(eco_marker_keepout), cut back short of the standard cells, becomes a routing obstruction on its
+layer and the routing layers next to it (M2 and M3 here) before the session's first detailed route,
+the only call that reads obstructions. They are removed after the route, and the session writes,
+extracts and reports the round as the first session would have. The first session's path is
+unchanged, so a rebuild repeats it.
+
+The repair session ran at 08:27 on that database with a6a5ea7's script, as the recipe now runs it,
+with the ORFS final report after it. It made two obstructions (M2 and M3, x 126.024 to 127.548,
+y 29.996 to 32.014). Its route took 53 minutes, and its passes read 334, 295, 292, 25 and then 0
+violations. Summary after extraction: setup -17.91 ps and hold -21.45 ps at SS, hold -41.54 ps at
+FF, 3 slew pins, clock slew 148.6 ps at SS on 71 pins (bar of the stage 50 ps), port spread -15.9
+to +60.4 ps. The stamps of round 1 and round 2 were written for a6a5ea7's hash and not rerun.
+Round 1 never enters the repair (no marker), and round 2's first session took the path that a6a5ea7
+leaves unchanged. The in-session retries cost 1 hour 41 minutes here and cleared nothing. They
+stay in, so that a rebuild repeats this layout.
+
+Sign-off's slack, clocks and electrical checks alone on round 2 (``-D variant=eco2 -j 3``,
+build/so/top_eco13_r2, 12 minutes) read the ECO's figures:
+
+- setup -17.907 ps at SS, on 1 endpoint (reset_state[2]_reg/QN to
+  g_tile[0].u_a_buffer.u_sram.write_reg/D);
+- hold -21.447 ps at SS, -32.47 ps at TT and -41.538 ps at FF (118 endpoints at FF, e.g.
+  u_result_path.north_data[3][3]_reg/QN to res_data[42]_reg/SI);
+- slew on 3 pins at SS (0.3211 ns at eco_slewbuf_32518656/A, bar 0.32 ns);
+- clock slew at TT 140.9 ps on 43 of 3,265 pins (res_data[51]_reg/CLK);
+- port skew within its bar at every corner.
+
+SIGNOFF PARTIAL. This round 2 is not top-eco-9's round 2 (sign-off then read +8.4 ps of setup and
+-20.3 ps of hold at FF, with 14 slew pins), as expected, since the rebuild's rounds run the
+committed script. Rounds 3 to 5 mend what it leaves. Round 3 (eco3) started at 09:31: 10 clock
+buffers, 2 port registers moved, 3 slew repeaters, 215 cells placed and 409 nets rerouted.
+
+Sign-off's gate simulation alone on the rebuilt round 1 (``-D variant=eco``,
+build/so/top_gatesim_eco1, 4 minutes, signoff 1.6d) passed 21 of 22 items and failed
+final/test=reset_clk in the same way as before: the 'tool:' row stands.

@@ -16,7 +16,7 @@ The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS
 The top is **not signed off**. Its layout holds the corrected clock tree (`top-cts-9`), routed clean (`top-route-9`, `top-final-9`) and mended by five rounds of the ECO stage (`top-eco-9`, flow variants eco to eco5).
 The full sign-off of round 2 (`top-signoff-3`, recorded) is SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, routing, equivalence with the synthesised netlist and the RTL, bench, coverage, mutants, power and IR; open are hold at TT and FF (-13.7 ps, ld_valid into one register), slew on 14 pins, the port skew of clk (104 ps against 58.8), and gate simulation of one run through a fault of its simulator (a 'tool:' row, with an own event-driven check standing in).
 Rounds 3 and 4 were judged by sign-off's slack, clocks and electrical checks only: round 3 passed port skew and left hold -4.1 ps at FF, slew on 5 pins and clock slew at TT on 10 pins; round 4 left hold -6.35 ps at FF, slew on 1 pin and clock slew at TT on 7 pins (runs/top_eco.rst).
-Round 5 (eco5) is the layout that signoff/ctc_top.toml names. In the ECO's own view it meets setup (+0.07 ps at SS), hold (+6.96 ps at FF), slew and capacitance, with clock slew 56.4 ps at SS at worst; sign-off has not judged it. Its databases, with those of every earlier round, were lost with the build folder when the machine was replaced, before sign-off's checks on it ended. `make top` rebuilds the top from the committed files through the five rounds, and that rebuild is what the full sign-off will judge. On a first new machine it repeated the base layout exactly (top-final-10), ran round 1 and stopped in round 2 on one M2 spacing marker at a pin of tile 5's A SRAM (top-eco-10); the ECO's route now routes again, up to twice, the nets that a route's markers name, with their wires destroyed. On the present machine (2.0 GHz cores), with the top pinned at 12 threads, the base layout and round 1 repeat top-final-10 and top-eco-10's round 1 in every figure (top-final-11, 2 hours; top-eco-11, 91 minutes), and sign-off's slack, clocks and electrical checks on round 1 read the ECO's own figures. Round 2 does not finish: its route leaves one M2 spacing marker beside tile 5's A SRAM, where the incremental global route guides a slew repeater's net down the gcell column that the SRAM's edge cuts; routing the net again on the same guide left two such markers (top-eco-11), and so did routing it again with obstructions round the markers (top-eco-12), since the detailed router reads no obstruction made after its first call in a session (runs/top_eco.rst). Rounds 3 to 5 of the rebuild have not run.
+Round 5 (eco5) is the layout that signoff/ctc_top.toml names. In the ECO's own view it meets setup (+0.07 ps at SS), hold (+6.96 ps at FF), slew and capacitance, with clock slew 56.4 ps at SS at worst; sign-off has not judged it. Its databases, with those of every earlier round, were lost with the build folder when the machine was replaced, before sign-off's checks on it ended. `make top` rebuilds the top from the committed files through the five rounds, and that rebuild is what the full sign-off will judge. On a first new machine it repeated the base layout exactly (top-final-10), ran round 1 and stopped in round 2 on one M2 spacing marker at a pin of tile 5's A SRAM (top-eco-10); the ECO's route now routes again, up to twice, the nets that a route's markers name, with their wires destroyed. On the present machine (2.0 GHz cores), with the top pinned at 12 threads, the base layout and round 1 repeat top-final-10 and top-eco-10's round 1 in every figure (top-final-11, 2 hours; top-eco-11, 91 minutes), and sign-off's slack, clocks and electrical checks on round 1 read the ECO's own figures. Round 2's route left one M2 spacing marker beside tile 5's A SRAM, on a slew repeater's net that the incremental global route guides down the gcell column that the SRAM's edge cuts. Routing the net again in the same session did not clear it: on the same guide (top-eco-11), with obstructions round the marker (top-eco-12; the detailed router reads no obstruction made after its first call in a session), or with the net's guides moved a gcell off the edge (top-eco-13). A repair session of its own (a6a5ea7), whose first route the obstructions precede, routed round 2 clean (top-eco-13, runs/top_eco.rst). Sign-off's slack, clocks and electrical checks on the rebuilt round 2 read setup -17.9 ps at SS, hold -41.5 ps at FF, slew on 3 pins and clock slew at TT of 140.9 ps on 43 pins, with port skew within its bar. Round 3 was started on it, and rounds 4 and 5 of the rebuild have not run.
 Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own figures are in runs/signoff.csv. The figures below come from the commits up to 9a6f656 (ECO round 3 and before) and, for the tile's rebuild, 9773e4e; rounds 4 and 5 are described in runs/top_eco.rst, and runs/ describes each run.
 
 | target | specification | measured | source |
@@ -53,15 +53,15 @@ Closed:
 - The top's full sign-off on ECO round 2 (top-signoff-3): every check passes but the four open rows below.
 - The port skew of clk: ECO round 3 counts port registers as sign-off does (any timing path to a port), delays the early leaf beside ld_ready whole and moves late port registers up their branch; sign-off's clocks check finds 48.4 ps at SS, within the bar at every corner.
 - The top's supply: the ECO adds the M2-to-M5 via stacks that the grid generator leaves out on rails under the tiles' edges (52 on VDD, 17 on VSS), and the drop fed at the bumps is within its bar.
-- An ECO stage on the routed database (flow/scripts/eco.tcl), one flow variant a round: clock-wire buffers, rail via stacks, port skew, a repeater for each pin over its slew limit, setup and hold repair, incremental route, extraction in a session of its own; it reads the SDC after the parasitics, so that its port budgets count from sign-off's reference register.
+- An ECO stage on the routed database (flow/scripts/eco.tcl), one flow variant a round: clock-wire buffers, rail via stacks, port skew, a repeater for each pin over its slew limit, setup and hold repair, incremental route (markers that outlive it are routed round obstructions in a repair session of its own), extraction in a session of its own; it reads the SDC after the parasitics, so that its port budgets count from sign-off's reference register.
 - The project's own checks, each seen to fail on bad inputs: floorplan, scan shift simulation, four-state reset simulation, register accesses lost to a clk reset (gate-level, event-driven), flat timing and loop report, Vt mix, utilization and channels, clock arrivals, and clock gates at the top.
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
 Open (each sign-off miss is a row of signoff/pending with its figure; the rows give round 4's sign-off figures, since round 5 has none yet):
-- The top's layout must be rebuilt through eco5: the databases of top-eco-9 were lost with the build folder. The rebuild (`make top`) has repeated the base layout and round 1 (top-final-11, top-eco-11); round 2 stops on one M2 spacing marker beside tile 5's A SRAM (net19904, guided down the gcell column that the SRAM's edge cuts). Neither retry tried clears it: the marked net routed again on its guide (e524537), nor with routing obstructions round the markers (ad6ad10, taken out by 7cdd284: the detailed router does not read obstructions made after its first call). 8e18488 moves the marked nets' guide boxes out of gcells that the macro's edge cuts before the retry (the router reads guides at every call); on the database of round 2's global route it moves net19904's three boxes in the cut column one gcell away from the SRAM, but it has not yet run in a round's route. Not tried: a retry in a session of its own, or less global-route capacity in gcells cut by a macro's edge. Until the rebuild reaches eco5, sign-off can judge only the rounds built.
+- The top's layout must be rebuilt through eco5: the databases of top-eco-9 were lost with the build folder. The rebuild (`make top`) has repeated the base layout and round 1 (top-final-11, top-eco-11) and has built round 2 (top-eco-13). Round 2's route left one marker beside tile 5's A SRAM that no retry in the round's session cleared. Those retries were the marked net routed again on its guide (e524537), with routing obstructions (ad6ad10, taken out by 7cdd284), and with its guides moved a gcell off the SRAM's edge (8e18488). A repair session of its own, whose first route reads obstructions round the marker (a6a5ea7), cleared it. The in-session retries cost 1 hour 41 minutes there and cleared nothing. They stay, so that a rebuild repeats the layout. Until the rebuild reaches eco5, sign-off can judge only the rounds built.
 - Round 5 has not been judged by sign-off. Round 4, its input, read hold -6.35 ps at FF on 28 endpoints (a copy of a clock buffer loaded a clock gate's weak output and made its branch later), slew on 1 pin at SS (0.3263 ns) and clock slew at TT up to 96.0 ps on 7 pins (driver copies that fell beside their drivers, the point on the way lying over a macro). Round 5 takes the copies out, puts a buffer at each far cluster, upsizes the slew driver and repairs hold last; the ECO's own view then reads no miss but clock slew of 56.4 ps at SS on the two SRAM write registers (runs/top_eco.rst).
 - No rule deck has run on rounds 3 to 5, and no full sign-off run has been recorded on them.
-- Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on rounds 2 and 3, on the rebuilt round 1 (top-eco-10, sign-off 1.6d) and on the base layout rebuilt at 12 threads (top-final-11) with the same result; `make check-csr-lost` stands in and passes on round 3.
+- Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on rounds 2 and 3, on the rebuilt round 1 (top-eco-10 and top-eco-11, sign-off 1.6d) and on the base layout rebuilt at 12 threads (top-final-11) with the same result; `make check-csr-lost` stands in and passes on round 3.
 - `make top` runs the ECO as five flow variants from the base layout, each round with the committed script. The layouts of top-eco-9 were made by the script as it stood at each round: round 1 by eco.tcl of 65c7843 stopped after one round, with the flow's SDC; round 2 by that of 17741a6, from round 1's own database and SPEF; round 3 by that of ba5392f with 9a6f656's slew step, reading the SDC again after its clock edits (9a6f656 reads it once); rounds 4 and 5 by the steps that 9773e4e holds. The rebuild will differ from top-eco-9 in rounds 1 to 3, and its figures, not top-eco-9's, are what sign-off will judge.
 - The grid generator's missing via stacks are mended in the ECO; they belong in the floorplan's grid script, which would need the top rebuilt from its floorplan.
 - The bench run loader_rule (the tightest legal fill order, then the hang that breaking the rule causes and its recovery by rst_n) passes in sign-off's bench and coverage checks at both levels and in gate simulation of the rebuilt round 1 (build/so/tile_loader, build/so/top_loader, at 912e905 plus the run), and in the tile's full sign-off tile-signoff-4, whose mutants it joined (it caught none of the four survivors). The top's mutants with it (top-mutants-4, sign-off's mutants check alone) catch 28 of 30 and 19 of 20, with the same three survivors.
