@@ -40,7 +40,7 @@ Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own 
 | coverage | 90% lines and branches | tile 100%/100%, top 99.1%/98.5% | tile-signoff-2, top-signoff-2 and -3 |
 | four-state reset | no unknown control output after reset | none in 729 clk and 85 cfg_clk samples | `make check-xcheck` |
 | register access lost to a clk reset | lost, csr_rdata 0, ERROR bit 6 | 3 of 3 cases pass in event-driven gate-level simulation of the final netlist | `make check-csr-lost` on top-eco-9 round 3 |
-| CI | green, about 20 minutes | 13 of 13 steps in a fresh clone with an empty HOME: in 21 minutes at 1d1d2da and at bff0444, in about 19 minutes at bedd6f3, in about 28 minutes at 49534a0 (beside an ECO route), in 8 minutes at 9773e4e (beside the top's rebuild), in 23 minutes at 08c6840 on a machine with 2.0 GHz cores (beside an ECO round), and in 18 minutes at ad6ad10 (niced, beside an ECO round; 7cdd284 differs from it only in the ECO script, which CI does not run) | `bash .ci/run` |
+| CI | green, about 20 minutes | 13 of 13 steps in a fresh clone with an empty HOME: in 21 minutes at 1d1d2da and at bff0444, in about 19 minutes at bedd6f3, in about 28 minutes at 49534a0 (beside an ECO route), in 8 minutes at 9773e4e (beside the top's rebuild), in 23 minutes at 08c6840 on a machine with 2.0 GHz cores (beside an ECO round), in 18 minutes at ad6ad10 (niced, beside an ECO round), and in 18 minutes at 7dbba4c (niced, beside an ECO round) | `bash .ci/run` |
 
 ## Closed and open
 
