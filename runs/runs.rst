@@ -342,6 +342,14 @@ and corner with extracted parasitics.
      -
      - 0
      - hold at FF; 3 slew pins, clock slew 140.9 ps at TT on 43 pins (sign-off's checks, build/so/top_eco13_r2)
+   * - top-eco-13 round 3
+     - ECO, routed clean at the first call
+     - +7.57
+     -
+     - -1.61
+     -
+     - 0
+     - hold at FF on 5 endpoints; no slew pin; clock slew 77.9 ps at TT on 2 pins (sign-off's checks, build/so/top_eco13_r3)
    * - tile-signoff-4
      - sign-off of the tile rebuilt again, with loader_rule, PASS
      - +15.4

@@ -642,3 +642,20 @@ buffers, 2 port registers moved, 3 slew repeaters, 215 cells placed and 409 nets
 Sign-off's gate simulation alone on the rebuilt round 1 (``-D variant=eco``,
 build/so/top_gatesim_eco1, 4 minutes, signoff 1.6d) passed 21 of 22 items and failed
 final/test=reset_clk in the same way as before: the 'tool:' row stands.
+
+Round 3 (top-eco-13, continued) ran from 09:31 to 10:39 with a6a5ea7's script: its route was clean
+at its own first call (409 nets, 10:29), so no retry or repair ran. Summary after extraction:
+setup +7.57 ps and hold +15.37 ps at SS, hold -1.61 ps at FF, no slew or capacitance pin, clock
+slew 81.6 ps at SS on 4 pins, port spread -15.2 to +61.2 ps. Sign-off's slack, clocks and
+electrical checks alone on it (``-D variant=eco3 -j 3``, build/so/top_eco13_r3, 12 minutes):
+
+- setup +7.574 ps at SS;
+- hold -1.606 ps at FF on 5 endpoints (u_result_path.queue_data[0][116]_reg/QN to
+  res_data[38]_reg/SI), met at SS and TT;
+- electrical passes every item: no slew or capacitance pin over;
+- clock slew at TT 77.853 ps on 2 of 3,265 pins (a_write_data[411]_reg/CLK);
+- port skew within its bar at every corner.
+
+The electrical check failed only its pending item, since signoff/pending keeps a row for the
+electrical check that nothing on round 3 fails. The row stays until round 5, the layout that it
+names, is judged. Round 4 (eco4) started at 10:39.
