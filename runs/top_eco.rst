@@ -659,3 +659,8 @@ electrical checks alone on it (``-D variant=eco3 -j 3``, build/so/top_eco13_r3, 
 The electrical check failed only its pending item, since signoff/pending keeps a row for the
 electrical check that nothing on round 3 fails. The row stays until round 5, the layout that it
 names, is judged. Round 4 (eco4) started at 10:39.
+
+Round 4 (eco4) ran from 10:39 to 11:49 and routed clean at its first call (113 nets). Its own
+summary after extraction reads setup +7.64 ps, hold -12.43 ps at SS and -6.21 ps at FF, no slew or
+capacitance pin, and clock slew 79.0 ps at SS on 3 pins. Sign-off has not judged it. Round 5
+(eco5, with the GDS) started at 11:49.

@@ -16,7 +16,7 @@ The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS
 The top is **not signed off**. Its layout holds the corrected clock tree (`top-cts-9`), routed clean (`top-route-9`, `top-final-9`) and mended by five rounds of the ECO stage (`top-eco-9`, flow variants eco to eco5).
 The full sign-off of round 2 (`top-signoff-3`, recorded) is SIGNOFF OPEN: 25 checks pass, among them DRC, LVS, routing, equivalence with the synthesised netlist and the RTL, bench, coverage, mutants, power and IR; open are hold at TT and FF (-13.7 ps, ld_valid into one register), slew on 14 pins, the port skew of clk (104 ps against 58.8), and gate simulation of one run through a fault of its simulator (a 'tool:' row, with an own event-driven check standing in).
 Rounds 3 and 4 were judged by sign-off's slack, clocks and electrical checks only: round 3 passed port skew and left hold -4.1 ps at FF, slew on 5 pins and clock slew at TT on 10 pins; round 4 left hold -6.35 ps at FF, slew on 1 pin and clock slew at TT on 7 pins (runs/top_eco.rst).
-Round 5 (eco5) is the layout that signoff/ctc_top.toml names. In the ECO's own view it meets setup (+0.07 ps at SS), hold (+6.96 ps at FF), slew and capacitance, with clock slew 56.4 ps at SS at worst; sign-off has not judged it. Its databases, with those of every earlier round, were lost with the build folder when the machine was replaced, before sign-off's checks on it ended. `make top` rebuilds the top from the committed files through the five rounds, and that rebuild is what the full sign-off will judge. On a first new machine it repeated the base layout exactly (top-final-10), ran round 1 and stopped in round 2 on one M2 spacing marker at a pin of tile 5's A SRAM (top-eco-10); the ECO's route now routes again, up to twice, the nets that a route's markers name, with their wires destroyed. On the present machine (2.0 GHz cores), with the top pinned at 12 threads, the base layout and round 1 repeat top-final-10 and top-eco-10's round 1 in every figure (top-final-11, 2 hours; top-eco-11, 91 minutes), and sign-off's slack, clocks and electrical checks on round 1 read the ECO's own figures. Round 2's route left one M2 spacing marker beside tile 5's A SRAM, on a slew repeater's net that the incremental global route guides down the gcell column that the SRAM's edge cuts. Routing the net again in the same session did not clear it: on the same guide (top-eco-11), with obstructions round the marker (top-eco-12; the detailed router reads no obstruction made after its first call in a session), or with the net's guides moved a gcell off the edge (top-eco-13). A repair session of its own (a6a5ea7), whose first route the obstructions precede, routed round 2 clean (top-eco-13, runs/top_eco.rst). Sign-off's slack, clocks and electrical checks on the rebuilt round 2 read setup -17.9 ps at SS, hold -41.5 ps at FF, slew on 3 pins and clock slew at TT of 140.9 ps on 43 pins, with port skew within its bar. Round 3 then routed clean at its first call, and the same checks on it read setup +7.6 ps, hold -1.6 ps at FF on 5 endpoints, no slew pin and clock slew at TT of 77.9 ps on 2 pins (top-eco-13). Round 4 was started on it, and round 5 of the rebuild has not run.
+Round 5 (eco5) is the layout that signoff/ctc_top.toml names. In the ECO's own view it meets setup (+0.07 ps at SS), hold (+6.96 ps at FF), slew and capacitance, with clock slew 56.4 ps at SS at worst; sign-off has not judged it. Its databases, with those of every earlier round, were lost with the build folder when the machine was replaced, before sign-off's checks on it ended. `make top` rebuilds the top from the committed files through the five rounds, and that rebuild is what the full sign-off will judge. On a first new machine it repeated the base layout exactly (top-final-10), ran round 1 and stopped in round 2 on one M2 spacing marker at a pin of tile 5's A SRAM (top-eco-10); the ECO's route now routes again, up to twice, the nets that a route's markers name, with their wires destroyed. On the present machine (2.0 GHz cores), with the top pinned at 12 threads, the base layout and round 1 repeat top-final-10 and top-eco-10's round 1 in every figure (top-final-11, 2 hours; top-eco-11, 91 minutes), and sign-off's slack, clocks and electrical checks on round 1 read the ECO's own figures. Round 2's route left one M2 spacing marker beside tile 5's A SRAM, on a slew repeater's net that the incremental global route guides down the gcell column that the SRAM's edge cuts. Routing the net again in the same session did not clear it: on the same guide (top-eco-11), with obstructions round the marker (top-eco-12; the detailed router reads no obstruction made after its first call in a session), or with the net's guides moved a gcell off the edge (top-eco-13). A repair session of its own (a6a5ea7), whose first route the obstructions precede, routed round 2 clean (top-eco-13, runs/top_eco.rst). Sign-off's slack, clocks and electrical checks on the rebuilt round 2 read setup -17.9 ps at SS, hold -41.5 ps at FF, slew on 3 pins and clock slew at TT of 140.9 ps on 43 pins, with port skew within its bar. Round 3 then routed clean at its first call, and the same checks on it read setup +7.6 ps, hold -1.6 ps at FF on 5 endpoints, no slew pin and clock slew at TT of 77.9 ps on 2 pins (top-eco-13). Round 4 routed clean as well (its own summary: hold -6.2 ps at FF and -12.4 ps at SS, no slew pin; not judged by sign-off), and round 5 was started on it.
 Each figure names the run (runs/runs.rst) or check that made it. Sign-off's own figures are in runs/signoff.csv. The figures below come from the commits up to 9a6f656 (ECO round 3 and before) and, for the tile's rebuild, 9773e4e; rounds 4 and 5 are described in runs/top_eco.rst, and runs/ describes each run.
 
 | target | specification | measured | source |
@@ -58,7 +58,7 @@ Closed:
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
 Open (each sign-off miss is a row of signoff/pending with its figure; the rows give round 4's sign-off figures, since round 5 has none yet):
-- The top's layout must be rebuilt through eco5: the databases of top-eco-9 were lost with the build folder. The rebuild (`make top`) has repeated the base layout and round 1 (top-final-11, top-eco-11) and has built rounds 2 and 3 (top-eco-13). Round 2's route left one marker beside tile 5's A SRAM that no retry in the round's session cleared. Those retries were the marked net routed again on its guide (e524537), with routing obstructions (ad6ad10, taken out by 7cdd284), and with its guides moved a gcell off the SRAM's edge (8e18488). A repair session of its own, whose first route reads obstructions round the marker (a6a5ea7), cleared it. The in-session retries cost 1 hour 41 minutes there and cleared nothing. They stay, so that a rebuild repeats the layout. Until the rebuild reaches eco5, sign-off can judge only the rounds built.
+- The top's layout must be rebuilt through eco5: the databases of top-eco-9 were lost with the build folder. The rebuild (`make top`) has repeated the base layout and round 1 (top-final-11, top-eco-11) and has built rounds 2 to 4 (top-eco-13). Round 2's route left one marker beside tile 5's A SRAM that no retry in the round's session cleared. Those retries were the marked net routed again on its guide (e524537), with routing obstructions (ad6ad10, taken out by 7cdd284), and with its guides moved a gcell off the SRAM's edge (8e18488). A repair session of its own, whose first route reads obstructions round the marker (a6a5ea7), cleared it. The in-session retries cost 1 hour 41 minutes there and cleared nothing. They stay, so that a rebuild repeats the layout. Until the rebuild reaches eco5, sign-off can judge only the rounds built.
 - Round 5 has not been judged by sign-off. Round 4, its input, read hold -6.35 ps at FF on 28 endpoints (a copy of a clock buffer loaded a clock gate's weak output and made its branch later), slew on 1 pin at SS (0.3263 ns) and clock slew at TT up to 96.0 ps on 7 pins (driver copies that fell beside their drivers, the point on the way lying over a macro). Round 5 takes the copies out, puts a buffer at each far cluster, upsizes the slew driver and repairs hold last; the ECO's own view then reads no miss but clock slew of 56.4 ps at SS on the two SRAM write registers (runs/top_eco.rst).
 - No rule deck has run on rounds 3 to 5, and no full sign-off run has been recorded on them.
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on rounds 2 and 3, on the rebuilt round 1 (top-eco-10 and top-eco-11, sign-off 1.6d) and on the base layout rebuilt at 12 threads (top-final-11) with the same result; `make check-csr-lost` stands in and passes on round 3.
