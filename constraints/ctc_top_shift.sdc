@@ -17,6 +17,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # Shift mode holds scan_en high, so every register takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# TRANSITION LIMIT
+# The cells' libraries bar transitions over 320 ps at their pins, but the tile's views and the SRAMs' state no limit,
+# so without this line nothing judged the tiles' input pins: on ECO round 5 of top-eco-13, 1,089 of the 3,976 were
+# over 288 ps at SS, the broadcast b_data nets up to 1.88 ns, and flat timing missed setup by 19.4 ps through them.
+# The whole level takes the cells' limit, so that repair and sign-off see those pins too.
+set_max_transition 320 [current_design]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -77,6 +77,11 @@ sdc = ["constraints/ctc_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/ctc_top_shift.sdc"]
 
+# The SDC of each mode bars transitions over 320 ps on the whole level, the cells' own limit, so that the tiles'
+# input pins, whose views state no limit, are judged as well.
+[timing]
+max_slew_ns = 0.32
+
 # Scan ports: the shift clock is 10 ns, so in functional mode they carry no data and keep half the
 # cycle, with chain 71 on cfg_clk.
 [[timing.port]]

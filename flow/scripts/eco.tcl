@@ -1042,8 +1042,9 @@ proc eco_port_skew {} {
 #   - a load pin gets a repeater halfway between its net's driver and itself, driving it alone;
 #   - a driver pin (its load too large) gets a buffer beside it that takes over all its loads.
 # A repeater for all the loads of a net at their centre, as tried first, left broadcast nets such as b_data and
-# rst_n with 4 ns of slew at the tiles' pins (1,091 pins over). A margin, tried as a stricter limit on the whole
-# design, also caught the tiles' input pins, whose views allow more than the cells' 320 ps (876 pins within 0.5%).
+# rst_n with 4 ns of slew at the tiles' pins (1,091 pins over). The tiles' views state no transition limit, so
+# until the SDC set one on the whole level (320 ps, the cells' own), this step saw none of the tiles' input pins:
+# the buffers that it put beside overloaded drivers of b_data nets left up to 1.88 ns there (top-eco-13 round 5).
 proc eco_slew_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
