@@ -11,7 +11,9 @@ set eco_slew_margin 10
 set eco_slew_buffer BUFx6f_ASAP7_75t_L
 set eco_cap_margin 10
 set eco_setup_margin 5.0
-set eco_hold_margin 8.0
+# Flat timing read hold 7.5 ps worse than the tile's views on paths out of a tile (top-eco-13 round 5: -1.2 ps at FF
+# from g_tile[5] out_data to u_result_path.south_data, +6.3 ps in sign-off), so hold is repaired that much further.
+set eco_hold_margin 12.0
 # Rounds at most; a round runs only while a figure above is still missed. The detailed route of a round takes
 # 70 to 80 minutes here (its initial pass reroutes every net). Round 1 leaves hold misses where the clock buffers it
 # adds and the new nets were timed without wires; round 2 repairs on round 1's extraction.
