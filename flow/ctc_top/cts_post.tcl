@@ -1,7 +1,7 @@
 # SRAM CLOCK PINS
 # Each SRAM clock pin joins the register tree at the buffer output whose arrival at the slow corner best matches
-# the registers' mean arrival, counting 2 ps for each um of distance, so that its data meet the registers as
-# theirs do. The tiles' clock pins are left to the trunk (clock_trunk.tcl), which taps them early by the tile's
+# the registers' mean arrival, counting 2 ps for each um of distance and then measured on the pin (below), so that
+# its data meet the registers as theirs do. The tiles' clock pins are left to the trunk (clock_trunk.tcl), which taps them early by the tile's
 # insertion delay, read from its slow view.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -133,6 +133,19 @@ utl::info FLW 914 "Clock: $moved late leaves moved."
 estimate_parasitics -placement
 set taps [clock_taps]
 
+# A tap's own arrival leaves out the wire to the SRAM's pin and the pin's 25 fF, which a cost of 2 ps a um
+# underestimated: after a placement that differed only by the repairs of the level's transition limit, the A SRAMs
+# of tiles 6 and 7 shared a leaf at 425 ps and were clocked at 692 ps (161 ps of wire at FF), 211 ps after their
+# write data registers at FF, and hold repair after the tree stopped at its buffer limit (RSZ-0060, -178 ps left).
+# Measured on the pin alone, the chosen leaves then came late by up to 119 ps, and their own registers with them.
+# So each SRAM clock pin gets a buffer of its own just outside the macro, and the candidate taps of lowest cost
+# (counting the buffer's delay) are each tried on that buffer; the one whose measured arrival at the pin is nearest
+# the mean is kept.
+set sram_clock_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set sram_buffer_delay 25.0
+set sram_tries 6
+set sram_close 15.0
+set sram_index 0
 foreach entry $::macro_clock_pins {
   lassign $entry name
   set inst [$block findInst $name]
@@ -143,20 +156,62 @@ foreach entry $::macro_clock_pins {
   set box [[$inst findITerm clk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
+  set macro [$inst getBBox]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set buffer_x [expr {[$macro xMin] / double($dbu) - 2.0}]
+  } else {
+    set buffer_x [expr {[$macro xMax] / double($dbu) + 1.0}]
+  }
+  set buffer [odb::dbInst_create $block $sram_clock_master clkbuf_sram_$sram_index]
+  $buffer setLocation [expr {round($buffer_x * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  [$inst findITerm clk] connect $buffer_net
+  incr sram_index
+  set bx [expr {round($buffer_x * $dbu)}]
+  set candidates {}
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y tap_head
     if {$tap_head ne $clock_port_net} {
       continue
     }
-    set cost [expr {abs($arrival - $target) + 2.0 * (abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
-    if {$best eq {} || $cost < [lindex $best 1]} {
-      set best [list $net $cost $arrival]
+    set cost [expr {abs($arrival + $sram_buffer_delay - $target) + 2.0 * (abs($tap_x - $bx) + abs($tap_y - $y)) / $dbu}]
+    lappend candidates [list $net $cost]
+  }
+  if {[llength $candidates] == 0} {
+    error "cts_post: no tap on the clock port's branch for $name"
+  }
+  set input [$buffer findITerm A]
+  set best {}
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$sram_tries - 1}]] {
+    set net [lindex $candidate 0]
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {$arrival eq ""} {
+      error "cts_post: no clock arrival at $name/clk"
+    }
+    $input disconnect
+    if {$best eq {} || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $arrival]
+    }
+    if {abs($arrival - $target) <= $sram_close} {
+      break
     }
   }
-  [$inst findITerm clk] connect [lindex $best 0]
-  utl::info FLW 908 [format "Clock: %s on %s, arrival %.0f ps for %.0f." $name [[lindex $best 0] getName] \
-    [lindex $best 2] $target]
+  $input connect [lindex $best 0]
+  estimate_parasitics -placement
+  utl::info FLW 908 [format "Clock: %s on %s through %s, arrival %.0f ps for %.0f." $name \
+    [[lindex $best 0] getName] [$buffer getName] [lindex $best 1] $target]
+}
+foreach entry $::macro_clock_pins {
+  lassign $entry name
+  if {[[[$block findInst $name] getMaster] getName] ne "ctc_tile"} {
+    utl::info FLW 915 [format "Clock: %s at %.0f ps once every SRAM is tapped." $name \
+      [get_property [get_pins $name/clk] arrival_max_rise]]
+  }
 }
 
 source $::env(PROJECT_DIR)/flow/ctc_top/clock_trunk.tcl
