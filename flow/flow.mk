@@ -126,7 +126,8 @@ $(eval $(call flow_hash,ctc_top,floorplan,netlist,$$(TOP_FLOORPLAN_INPUTS)))
 $(TOP_STAMPS)/floorplan.hash: $(TILE_STAMPS)/abstract.hash
 $(eval $(call flow_hash,ctc_top,place,floorplan,$$(TOP_PLACE_INPUTS)))
 $(eval $(call flow_hash,ctc_top,cts,place,$$(TOP_CTS_INPUTS)))
-$(eval $(call flow_hash,ctc_top,route,cts,))
+$(eval $(call flow_hash,ctc_top,grt,cts,))
+$(eval $(call flow_hash,ctc_top,route,grt,))
 $(eval $(call flow_hash,ctc_top,final,route,))
 $(eval $(call flow_hash,ctc_top,eco,final,$$(TOP_ECO_INPUTS)))
 $(eval $(call flow_hash,ctc_top,eco2,eco,))
@@ -156,8 +157,14 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
 	$(call flow_orfs,ctc_top,do-cts)
 	@touch $@
 
-$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
-	$(call flow_orfs,ctc_top,do-route)
+# Global route and its repairs (over an hour) are a stage of their own, so that a stopped detailed route restarts
+# from 5_1_grt.odb
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
+	$(call flow_orfs,ctc_top,do-5_1_grt)
+	@touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
+	$(call flow_orfs,ctc_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@touch $@
 
 # The tile's layout is merged into the top's GDS. The SRAMs have none and stay empty cells.
@@ -209,11 +216,12 @@ $(TOP_STAMPS)/eco5.done: $(TOP_STAMPS)/eco5.hash $(TOP_STAMPS)/eco4.done
 	$(call flow_orfs,ctc_top,FLOW_VARIANT=eco5 do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
 	@touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top
 top-synth: $(TOP_STAMPS)/netlist.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
+top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
 top: $(TOP_STAMPS)/eco5.done

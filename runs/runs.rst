@@ -358,6 +358,70 @@ and corner with extracted parasitics.
      -
      - 0
      - 3,645 um2, equal to tile-signoff-2
+   * - top-eco-13 round 4
+     - ECO, routed clean at the first call
+     - +7.64
+     -
+     - -6.21
+     -
+     - 0
+     - own summary only; hold -12.43 ps at SS, clock slew 79.0 ps at SS on 3 pins
+   * - top-eco-13 round 5
+     - ECO, GDS, routed clean at the first call
+     - +6.71
+     -
+     - +6.33
+     -
+     - 0
+     - own summary; clock slew 56.2 ps at SS
+   * - top-signoff-4
+     - full sign-off of top-eco-13 round 5: every layout check passes but the gatesim 'tool:' item; failed only its three stale pending rows
+     - +6.7
+     - 0
+     - +6.3
+     -
+     - pass
+     - 4,092.7 um2 cells; flat timing: setup -19.4 ps, hold -1.2 ps (runs/flat_timing.rst)
+   * - top-eco13-r5-limit
+     - electrical and sdc of round 5 with the SDC's transition limit
+     -
+     -
+     -
+     -
+     -
+     - 814 tile input pins over 0.32 ns at SS, worst 1.882 ns
+   * - top-place-12
+     - placement with the transition limit
+     - -90.4
+     -
+     - -28.1
+     -
+     -
+     - 58 slew nets repaired, 119 buffers
+   * - top-cts-12
+     - tree; hold repair stopped, RSZ-0060
+     -
+     -
+     - -89.5
+     -
+     -
+     - 7,066 hold buffers; an SRAM clock 211 ps after its write data
+   * - top-cts-13
+     - tree with a buffer for each SRAM clock pin
+     - -8.85
+     -
+     - -4.35
+     -
+     -
+     - 5,571 hold buffers
+   * - top-grt-13
+     - global route and its repairs; detailed route started
+     - +0.58
+     -
+     - +0.009
+     - 0
+     -
+     - 1,035 hold buffers, 141 slew buffers
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

@@ -664,3 +664,16 @@ Round 4 (eco4) ran from 10:39 to 11:49 and routed clean at its first call (113 n
 summary after extraction reads setup +7.64 ps, hold -12.43 ps at SS and -6.21 ps at FF, no slew or
 capacitance pin, and clock slew 79.0 ps at SS on 3 pins. Sign-off has not judged it. Round 5
 (eco5, with the GDS) started at 11:49.
+
+Round 5 (eco5, with the GDS) ran again from 12:42 to 13:43, after the session that started it
+at 11:49 had ended. It routed clean at its first call (194 nets, 114 cells placed; the three
+clock driver copies of round 4 unfolded). Its own summary after extraction: setup +6.71 ps and
+hold +15.65 ps at SS, hold +6.33 ps at FF, no slew or capacitance pin, clock slew 56.2 ps at SS
+on 2 pins over the ECO's 50 ps aim, port spread -15.4 to +60.5 ps. The full sign-off on it is
+top-signoff-4 (runs/top_signoff.rst): every check of the layout passes but gate simulation's
+'tool:' item, with setup +6.7 ps and hold +6.3 ps. Flat timing then missed setup by 19.4 ps
+through the transitions at the tiles' input pins that no check had judged, and hold by 1.2 ps
+at FF on a path out of a tile. The top is now rebuilt from its placement with a transition limit
+on the whole level and an ECO hold margin of 12 ps (runs/top_first_route.rst, top-place-12 on).
+The databases of this round 5 are kept outside the build folder for comparison; they are not
+what a rebuild from the present commit makes.

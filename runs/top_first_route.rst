@@ -196,3 +196,32 @@ same database with its extraction at both corners:
    routed clock_pins_over 187          (register clock pins over 50 ps at SS)
 
 Hold, data slew and clock slew are left to the ECO stage (runs/top_eco.rst).
+
+top-place-12 to top-grt-13
+==========================
+
+The top rebuilt from its placement at commit 3ae759b and on, with ``set_max_transition 320
+[current_design]`` in the SDC (the tiles' input pins had gone unjudged, runs/top_signoff.rst,
+top-signoff-4), ``make top`` at 12 threads, run log build/logs/top.log.
+
+- top-place-12: the limit changes the timing-driven placement and its repairs, which found 58
+  slew violations and inserted 119 buffers in them. The placed report reads setup -90.4 ps
+  and hold -28.1 ps (placement parasitics, before the tree).
+- top-cts-12: hold repair after the tree stopped at its buffer limit (RSZ-0060 after 7,066
+  buffers, -89.5 ps left on the B bank 0 SRAM's write data). The worst was -178.3 ps at FF at
+  g_tile[7]'s A SRAM: its clock pin, tapped to the leaf whose own arrival (425 ps at SS)
+  matched the registers' mean of 419 ps, was clocked at 692 ps at SS and 511 ps at FF, since
+  the leaf was far away (161 ps of wire at FF) and tile 6's SRAM shared it, and came 211 ps after
+  its write data register at FF. A probe of the tree alone, with and without the limit in the
+  SDC and on the same placement, gave the same -178.31 ps, so the limit does not change the tree
+  builder; the new placement does. Measuring each candidate tap on the SRAM's pin alone left the
+  tapped leaves up to 119 ps late, with their registers (hold -165 ps on scan paths).
+- top-cts-13 (f206185): each SRAM clock pin gets a BUFx24 of its own just outside the macro,
+  and the candidate taps are tried on it and measured at the pin. The 11 SRAM pins came at 394 to
+  481 ps at SS for the mean of 419, hold repair needed 5,571 buffers for 2,641 endpoints, and the
+  stage ended with setup -8.85 ps and hold -4.35 ps.
+- top-grt-13: global route without overflow (11.84% of capacity; M2 16.84%). Repair at global
+  route took 67 minutes: 141 buffers on 82 slew nets, setup to +0.58 ps, and 1,035 hold buffers
+  for 2,209 endpoints, to +0.009 ps. Detailed routing started at 17:28 and had not ended when the
+  session stopped; the global route is now a stage of its own (grt), and its stamp was written
+  by hand for this run, whose inputs hash equal to the new stage's.

@@ -142,3 +142,65 @@ top-mutants-4
 loader_rule in its plusargs. SIGNOFF PARTIAL, mutants pass: 28 of 30 caught (93.3%, two others
 proved equivalent) and 19 of 20 control (95%), with survivors 15, 24 and 91 as before. The mutants
 check reads the RTL and the bench only, so no layout was needed.
+
+top-signoff-4
+=============
+
+``signoff run signoff/ctc_top.toml -j 8 --record --out build/so/top_full4`` (signoff 1.6d), at
+commit a13c295, on the rebuilt round 5 (top-eco-13, flow variant eco5), the layout that the
+configuration names. It took 50 minutes (13:43 to 14:33), 49 of them in the rule deck.
+
+::
+
+   PASS  lock, size, placement, design, structure, equiv, parasitics, corners, crossings, grid
+   PASS  bench (15 of 15), power (127.8 mW at TT on the workload), macros, constrained,
+         exceptions, sdc (21 of 21), coverage (99.1% lines, 98.5% branches), rtl, lvs, routing
+   PASS  ir           drop 1.63% on VDD, 1.77% on VSS (at most 2.2%)
+   PASS  mutants      28 of 30 (93.3%) and 19 of 20 control (95%); survivors 15, 24 and 91
+   PASS  drc          3 of 3 items passed (deck on 226 of 1,128 windows)
+   PASS  levels, goals
+   FAIL  slack        36 of 37: every timing item passes (setup +6.7 ps at SS, hold +6.3 ps
+                      at FF); fails only "nothing fails under the pending row ctc_top:slack"
+   FAIL  electrical   13 of 14: the same, for its pending row
+   FAIL  clocks       16 of 17: the same; clock slew at TT 47.5 ps (a_write_data[447]_reg/CLK,
+                      bar 60), port skew of clk 44.8 ps at SS, 37.0 at TT, 32.6 at FF (bar 58.8)
+   OPEN  gatesim      21 of 22: final/test=reset_clk, the 'tool:' row, failing as before
+   SIGNOFF FAIL ctc_top (not signed off): 25 passed; failed: slack, clocks, electrical;
+     open: gatesim
+
+Every check of the layout passes but gate simulation's 'tool:' item: slack, electrical and
+clocks failed only because signoff/pending still held rows for them, and those rows are now
+removed. Its figures are in runs/signoff.csv (cell area 4,092.7 um2, wire 523,648 um, setup
++0.006707 ns, hold +0.006332 ns).
+
+The project's own checks on the same layout (build/own_eco5, one after the other beside the
+sign-off run) all ran and passed their own tests: clock gates, register accesses lost to a
+clk reset (3 of 3), scan shift (72 chains, 22,737 flops, 74 to 456 a chain), layout figures
+(SLVT 0.71% of logic cells, every macro gap at most 11.88 um), clock arrivals (registers 434.3
+to 708.4 ps at SS, mean 541.4; SRAM clock pins 356.3 to 606.6 ps) and the loop report (248.1 ps
+in every tile). Flat timing (runs/flat_timing.rst) is where it fails:
+
+- setup -19.4 ps at SS in func mode (TNS -70.5 ps), from b_data[175]_reg to
+  g_tile[5].u_tile/g_lane[3].u_lane.b_element[19]_reg. The broadcast net is driven by an ECO
+  slew buffer through 612 um of M2 to M4 (15 kohm to the far tiles), and the tile's input pin
+  sees a transition of 1.85 ns, which slows the tile's input hold buffers to 209 ps. The tile's
+  view gives its input constraints as scalars and states no transition limit, so neither the
+  flow, the ECO nor sign-off saw the pin: in a session with the views, the same path meets
+  setup by 188 ps;
+- hold -1.2 ps at FF on 4 endpoints, from g_tile[5].u_tile/out_data[56]_reg to
+  u_result_path.south_data[1][56]_reg, against +6.3 ps on the tile's views.
+
+In a session with the views, 1,089 of the tiles' 3,976 input pins were over 288 ps at SS on
+this layout, 1,085 on round 1 and 1,215 on the base layout (worst 684 ps there), and no SRAM
+pin. Round 1's slew step, which put a buffer beside each overloaded driver to take over all
+its loads, made the worst of them.
+
+top-eco13-r5-limit
+------------------
+
+Once the SDC set ``set_max_transition 320 [current_design]`` in both modes (3ae759b), sign-off's
+electrical and sdc checks alone on the same layout (``--only electrical,sdc -j 2``,
+build/so/top_eco13_r5_limit, 10 minutes): sdc passes 23 of 23, with the new max_slew_ns item;
+electrical reads slew over 0.32 ns on 814 pins at SS, 468 at TT and 370 at FF, every one a
+tile's input pin, the worst g_tile[4].u_tile/b_data[175] at 1.882 ns. That is the figure of
+the electrical row in signoff/pending until the top, rebuilt with the limit, is judged.

@@ -1,0 +1,36 @@
+==
+CI
+==
+
+``bash .ci/run`` in a fresh clone with an empty HOME (13 steps). Each run passed all 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - minutes
+     - beside
+   * - 1d1d2da
+     - 21
+     -
+   * - bff0444
+     - 21
+     -
+   * - bedd6f3
+     - about 19
+     -
+   * - 49534a0
+     - about 28
+     - an ECO route
+   * - 9773e4e
+     - 8
+     - the top's rebuild
+   * - 08c6840
+     - 23
+     - an ECO round, on a machine with 2.0 GHz cores
+   * - ad6ad10
+     - 18
+     - an ECO round (niced)
+   * - 7dbba4c
+     - 18
+     - an ECO round (niced)
