@@ -34,3 +34,6 @@ CI
    * - 7dbba4c
      - 18
      - an ECO round (niced)
+   * - 4563a29
+     - 18
+     - the top's detailed route (niced)
