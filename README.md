@@ -63,7 +63,7 @@ Closed:
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
 Open (each miss is a row of signoff/pending with its figure):
-- The top rebuilt with the transition limit: detailed routing of the base layout, the five ECO rounds, then the full sign-off and the project's own checks on the result. Until then signoff/ctc_top.toml names a layout (eco5) that the present commit has not built. A rebuild from placement took about 2 h 40 min to the start of detailed routing here (12 threads, 2.0 GHz cores), with 67 minutes of repair at global route.
+- The top rebuilt with the transition limit: detailed routing of the base layout, the five ECO rounds, then the full sign-off and the project's own checks on the result. Until then signoff/ctc_top.toml names a layout (eco5) that the present commit has not built. Here (12 threads, 2.0 GHz cores) placement took 12 minutes, the tree 10 and global routing 80, 67 of them in its repair; detailed routing had passed its first iteration (11,079 violations) after 30 minutes when the session stopped, and restarts from the global route's database.
 - Transition at the tiles' input pins (ctc_top:electrical): 814 pins over 320 ps at SS on top-eco-13 round 5. The placement with the limit repaired 58 nets at once; what the routed layout and the ECO leave is not yet known.
 - Flat timing (ctc_top_flat_setup, ctc_top_flat_hold): setup -19.4 ps at SS through those transitions, and hold -1.2 ps at FF on paths out of a tile, 7.5 ps worse than on the tile's views. The ECO now repairs hold to 12 ps for that.
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on every layout since, last on top-eco-13 round 5 in top-signoff-4, with the same result; `make check-csr-lost` stands in and passes.
