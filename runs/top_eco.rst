@@ -665,8 +665,8 @@ summary after extraction reads setup +7.64 ps, hold -12.43 ps at SS and -6.21 ps
 capacitance pin, and clock slew 79.0 ps at SS on 3 pins. Sign-off has not judged it. Round 5
 (eco5, with the GDS) started at 11:49.
 
-Round 5 (eco5, with the GDS) ran again from 12:42 to 13:43, after the session that started it
-at 11:49 had ended. It routed clean at its first call (194 nets, 114 cells placed; the three
+Round 5 (eco5, with the GDS) ran again from 12:42 to 13:43, after the run that started it
+at 11:49 had been stopped. It routed clean at its first call (194 nets, 114 cells placed; the three
 clock driver copies of round 4 unfolded). Its own summary after extraction: setup +6.71 ps and
 hold +15.65 ps at SS, hold +6.33 ps at FF, no slew or capacitance pin, clock slew 56.2 ps at SS
 on 2 pins over the ECO's 50 ps aim, port spread -15.4 to +60.5 ps. The full sign-off on it is

@@ -223,5 +223,5 @@ top-signoff-4), ``make top`` at 12 threads, run log build/logs/top.log.
 - top-grt-13: global route without overflow (11.84% of capacity; M2 16.84%). Repair at global
   route took 67 minutes: 141 buffers on 82 slew nets, setup to +0.58 ps, and 1,035 hold buffers
   for 2,209 endpoints, to +0.009 ps. Detailed routing started at 17:28 and had not ended when the
-  session stopped; the global route is now a stage of its own (grt), and its stamp was written
+  run was stopped; the global route is now a stage of its own (grt), and its stamp was written
   by hand for this run, whose inputs hash equal to the new stage's.

@@ -131,7 +131,7 @@ about 80 minutes beside the ECO's round 3, 75 of them in the rule deck.
 
 Every check passes on round 2's layout but the four open rows. Its figures are in
 runs/signoff.csv (cell area 4,058.7 um2, wire 510,299 um, setup +0.008408 ns, hold
--0.013683 ns). A run of gatesim alone on the same layout earlier in the session
+-0.013683 ns). A run of gatesim alone on the same layout before it
 (build/so/top_gatesim_retry) failed the same item in the same way, so the 'tool:' row stands.
 
 top-mutants-4
