@@ -415,13 +415,37 @@ and corner with extracted parasitics.
      -
      - 5,571 hold buffers
    * - top-grt-13
-     - global route and its repairs; detailed route started
+     - global route and its repairs
      - +0.58
      -
      - +0.009
      - 0
      -
      - 1,035 hold buffers, 141 slew buffers
+   * - top-final-13
+     - detailed route (72 min), base GDS
+     - -8.06
+     - -16.55
+     - -22.31 (FF, ECO's reading)
+     - 0
+     - 2 (M6, tile 2's edge)
+     - wire 520,972 um
+   * - top-final-13-flat
+     - flat timing of the base layout
+     - -11.3
+     - -77.7
+     - -22.3 (FF)
+     -
+     -
+     - inside tiles +22.3 setup, +8.4 hold
+   * - top-eco-14 round 1, first try
+     - ECO edits; detailed route stopped on DRT-1231
+     -
+     -
+     -
+     -
+     -
+     - 2,087 cells placed, 3,767 nets
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

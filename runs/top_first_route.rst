@@ -225,3 +225,35 @@ top-signoff-4), ``make top`` at 12 threads, run log build/logs/top.log.
   for 2,209 endpoints, to +0.009 ps. Detailed routing started at 17:28 and had not ended when the
   run was stopped; the global route is now a stage of its own (grt), and its stamp was written
   by hand for this run, whose inputs hash equal to the new stage's.
+
+top-final-13: detailed route and base GDS
+=========================================
+
+The same build (``make top`` at 12 threads from commit b4082bf; the inputs of these stages are those
+of 3ae759b and f206185). Detailed routing restarted from the
+global route's database (5_1_grt.odb) at 18:17 and ended at 19:29 (1 h 12 min, 22.2 GB peak):
+11,079 violations after the first pass, 1,732 after the first optimisation pass, 2 from the 20th pass
+on, and 2 at the end, a spacing and an end-of-line marker on M6 at the edge of g_tile[2]
+(net9211), both left to the ECO's route. Wire 520,972 um. The final report (ORFS's own, with its
+extraction) read setup -8.06 ps (TNS -16.55 ps), and slew over 320 ps on 24 pins, the worst
+370.8 ps at a placement buffer's input; none of them a tile's pin.
+
+The ECO's first reading of the same layout (round 1's summary, sign-off's corners, the base
+variant's extraction): setup -15.89 ps and hold -6.47 ps at SS, hold -22.31 ps at FF, 59 pins over
+the slew limit, clock slew up to 162.8 ps on 184 clock pins, and port registers from -150.9 to
++106.5 ps of their mean.
+
+Flat timing of this base layout (``make flat-timing FLAT_TOP_RESULTS=build/ctc_top/results/asap7/ctc_top/base
+FLAT_OUT=build/flat_base FLAT_THREADS=3``, beside the ECO, run top-final-13-flat) read what the
+tiles' views read: func at SS setup -11.3 ps (TNS -77.7 ps, on the top's own load-port paths from
+ld_addr), hold -6.5 ps; func at FF hold -22.3 ps (tile 7's out_data into the result path,
+-22.2 ps, against -22.31 ps on the views). Inside each of the eight tiles setup is +22.3 ps at SS
+and hold +8.4 ps at FF. The 19.4 ps that flat timing lost inside tile 5 on round 5 of
+top-eco-13, through a 1.85 ns transition at its pin, is gone with the limit: no path across a tile's
+edge reads worse than -8.4 ps at SS (scan_in[51] into tile 6's chain).
+
+top-eco-14 round 1 (flow variant eco, the ECO script and settings of b4082bf) placed its 2,087 cells and rerouted 3,767
+nets, and its detailed route stopped 7 minutes into its first pass on DRT-1231 (``Pin
+u_load_port.expected\[0\]\[0\]_reg/SE does not have access point``), a cell and net that the round had
+not touched. The ECO now routes again, in the same session, with the wires of every net on such a
+pin's cell destroyed (e07a158), and ``make top`` went on from round 1 at 20:53.
