@@ -185,18 +185,12 @@ top_eco_run = $(call flow_orfs,ctc_top,run FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR
     ECO_FIRST_ROUND=$(2) ECO_LAST_ROUND=$(2) ECO_SETTINGS=$(CURDIR)/flow/ctc_top/eco_settings.tcl \
     ECO_EXTRACT_TCL=$(CURDIR)/flow/scripts/eco_extract.tcl \
     ECO_SUMMARY=$(CURDIR)/$(TOP_REPORTS)/$(1)/eco_summary.txt $(6))
-# $(call top_eco,VARIANT,ROUND,INPUT VARIANT): a round's session; should its detailed route stop on DRT-1231 and the
-# session with it (eco_roundN_access.stop stands), the round runs again in a session of its own, which reroutes the
-# nets of the pins on the access list with the rest; if its route left markers (it then writes
-# 6_0_eco_roundN_violations.odb and fails), a repair session of its own routes their nets again and ends the round.
-# The access list of an earlier build of the round goes first.
+# $(call top_eco,VARIANT,ROUND,INPUT VARIANT): a round's session; if its route left markers (it then writes
+# 6_0_eco_roundN_violations.odb and fails), a repair session of its own routes their nets again and ends the round
 top_eco_markers = $(TOP_RESULTS)/$(1)/6_0_eco_round$(2)_violations.odb
-top_eco_access = $(TOP_REPORTS)/$(1)/eco_round$(2)_access
 top_eco = mkdir -p $(TOP_REPORTS)/$(1) && cp flow/scripts/eco.tcl $(TOP_REPORTS)/$(1)/eco.tcl && \
-  rm -f $(call top_eco_markers,$(1),$(2)) $(call top_eco_access,$(1),$(2)).txt $(call top_eco_access,$(1),$(2)).stop && \
+  rm -f $(call top_eco_markers,$(1),$(2)) && \
   { $(call top_eco_run,$(1),$(2),$(3),../$(3)/6_final.odb,6_0_eco) || \
-    { test -f $(call top_eco_access,$(1),$(2)).stop && rm -f $(call top_eco_access,$(1),$(2)).stop && \
-      $(call top_eco_run,$(1),$(2),$(3),../$(3)/6_final.odb,6_0_eco) ; } || \
     { test -f $(call top_eco_markers,$(1),$(2)) && \
       $(call top_eco_run,$(1),$(2),$(3),6_0_eco_round$(2)_violations.odb,6_0_eco_repair,ECO_REPAIR_ROUND=$(2)); }; } && \
   $(call flow_orfs,ctc_top,FLOW_VARIANT=$(1) do-6_final.sdc do-6_report)

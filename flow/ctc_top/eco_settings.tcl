@@ -20,9 +20,11 @@ set eco_hold_margin 12.0
 set eco_rounds 5
 # Further detailed routes of a round that left markers, each after the wires of the markers' nets are destroyed
 set eco_route_retries 2
-# Further detailed routes of a round whose route stopped on DRT-1231 (a pin with no access point), each with the wires
-# of the nets on the named pins' cells destroyed
-set eco_access_retries 3
+# A round's detailed route starts from no signal wire, on the guides of the incremental global route (1), or reroutes
+# only the nets whose pins changed or moved (0). The latter stopped on DRT-1231, a pin with no access point, on nets
+# that the round had not touched (top-eco-14 round 1); the base layout's full route from its guides took 72 minutes,
+# as a round's incremental route took 70 to 80.
+set eco_route_from_guides 1
 # In the repair session of a round whose route left markers, each marker's box grown by this much (um) is kept free
 # of wires on its layer and the routing layers next to it, so that the marked nets are routed round it
 set eco_marker_keepout 1.0

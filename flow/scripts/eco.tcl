@@ -18,7 +18,8 @@
 # (eco_unfold_copies), slew drivers are upsized as before, the port step is left out and hold repair comes last.
 # Unchanged nets keep their extracted parasitics, and changed ones are timed without their wires until the round
 # extracts again; the margins allow for that. A round places only new and resized cells, destroys the wires of nets
-# whose pins changed or moved, routes them again (incremental global route, then detailed route; a route that
+# whose pins changed or moved (with eco_route_from_guides, of every signal net), routes them again (incremental global
+# route, then detailed route on its guides; a route that
 # leaves markers runs again, up to eco_route_retries times, with the wires of the nets that they name destroyed and
 # their guides moved out of gcells that the edge of a macro beside the marker cuts; markers still left end the
 # session with the database written, and a repair session routes their nets again round obstructions) and
@@ -229,116 +230,32 @@ proc eco_place {snapshot} {
   return [dict size $fresh]
 }
 
-# A detailed route that stops on DRT-1231 (a pin with no access point; top-eco-14 round 1, on
-# u_load_port.expected[0][0]_reg/SE, a pin of a cell and net that the round had not touched, 7 minutes into the first
-# pass) is run again with the wires of every signal net on that pin's cell destroyed, up to eco_access_retries times.
-# The pins go to the round's access list (REPORTS_DIR/eco_LABEL_access.txt) before each further try, and the flag
-# eco_LABEL_access.stop stands until a try ends: should a try stop the session, the round runs again from its start
-# in a session of its own, whose route (eco_route) destroys those nets' wires with the rest.
-proc eco_access_list_file {label} {
-  return $::env(REPORTS_DIR)/eco_${label}_access.txt
+# A detailed route, with its marker report. Once eco_route has destroyed every signal wire, no net keeps a wire that
+# the router could find a pin's access point blocked against, which stopped round 1 of top-eco-14 (below).
+proc eco_detailed_route {report} {
+  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
 }
 
-proc eco_access_stop_file {label} {
-  return $::env(REPORTS_DIR)/eco_${label}_access.stop
-}
-
-# The pins that the round's access list names (none without a list)
-proc eco_access_listed {label} {
-  set file [eco_access_list_file $label]
-  if {![file exists $file]} {
-    return {}
-  }
-  set handle [open $file r]
-  set names [split [string trim [read $handle]] "\n"]
-  close $handle
-  return [lsearch -all -inline -not -exact $names ""]
-}
-
-# The pins that this session's log names in DRT-1231 messages, as the block names them (escapes kept)
-proc eco_access_logged {} {
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  if {![file exists $log]} {
-    error "eco: no log $log to read DRT-1231 pins from"
-  }
-  set handle [open $log r]
-  set text [read $handle]
-  close $handle
-  set names {}
-  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend names $name
-  }
-  return [lsort -unique $names]
-}
-
-# The signal nets on the cells of the named pins; a pin that the block doesn't hold stops the round
-proc eco_access_nets {names} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach name $names {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      error "eco: no pin $name of a DRT-1231 message in the block"
-    }
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-proc eco_detailed_route {report label} {
-  global summary eco_access_retries
-  for {set try 1} {1} {incr try} {
-    if {![catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 \
-        -verbose 1} message]} {
-      file delete [eco_access_stop_file $label]
-      return
-    }
-    if {![string match *DRT-1231* $message]} {
-      error $message $::errorInfo
-    }
-    set listed [eco_access_listed $label]
-    set new {}
-    foreach name [eco_access_logged] {
-      if {$name ni $listed} {
-        lappend new $name
-      }
-    }
-    if {[llength $new] == 0} {
-      error "eco: detailed route stopped on DRT-1231 and the log names no pin that the access list lacks"
-    }
-    set handle [open [eco_access_list_file $label] a]
-    puts $handle [join $new "\n"]
-    close $handle
-    set handle [open [eco_access_stop_file $label] w]
-    puts $handle "DRT-1231 on [join $new { }]"
-    close $handle
-    if {$try > $eco_access_retries} {
-      error "eco: detailed route stopped on DRT-1231 after $eco_access_retries further tries"
-    }
-    set nets [eco_access_nets $new]
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts $summary "$label access_try${try}_pins [llength $new]"
-    puts $summary "$label access_try${try}_nets_rerouted [llength $nets]"
-    flush $summary
-  }
-}
-
-# Routes again every net whose pins changed or moved
+# Routes again every net whose pins changed or moved, and with eco_route_from_guides every signal net, on the
+# incremental global route's guides. top-eco-14 round 1, routing only the changed nets, stopped 7 minutes into its
+# first pass on DRT-1231 (a pin with no access point) at u_load_port.expected[0][0]_reg/SE, a cell and net that the
+# round had not touched, while pin access had found points for every pin; run again in the same session with that
+# cell's nets unrouted, it stopped so on u_sequencer.a_next[7]_reg/SE, and the third try's passes held at 6,521
+# violations (shorts on M2, M4 and M6) where the base layout's route had 1,732 after its first.
 proc eco_route {snapshot label} {
-  global summary
-  set nets [eco_changed_nets $snapshot]
-  set freed [eco_access_nets [eco_access_listed $label]]
-  puts $summary "$label access_listed_nets [llength $freed]"
-  set nets [lsort -unique [concat $nets $freed]]
+  global summary eco_route_from_guides
+  set changed [eco_changed_nets $snapshot]
+  puts $summary "$label changed_nets [llength $changed]"
+  if {$eco_route_from_guides} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  } else {
+    set nets $changed
+  }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -348,7 +265,7 @@ proc eco_route {snapshot label} {
   flush $summary
   global_route -end_incremental
   set report $::env(REPORTS_DIR)/eco_${label}_drc.rpt
-  eco_detailed_route $report $label
+  eco_detailed_route $report
   set violations [drt::detailed_route_num_drvs]
   puts $summary "$label route_violations $violations"
   flush $summary
@@ -369,7 +286,7 @@ proc eco_route {snapshot label} {
     puts $summary "$label retry${retry}_guides_moved [eco_marker_guides $report]"
     flush $summary
     file rename -force $report $report.$retry
-    eco_detailed_route $report $label
+    eco_detailed_route $report
     set violations [drt::detailed_route_num_drvs]
     puts $summary "$label retry${retry}_route_violations $violations"
     flush $summary
@@ -579,7 +496,7 @@ proc eco_repair_route {label} {
     }
   }
   file rename -force $report $report.first
-  eco_detailed_route $report $label
+  eco_detailed_route $report
   set violations [drt::detailed_route_num_drvs]
   foreach obstruction $keepouts {
     odb::dbObstruction_destroy $obstruction
