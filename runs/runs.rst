@@ -446,6 +446,14 @@ and corner with extracted parasitics.
      -
      -
      - 2,087 cells placed, 3,767 nets
+   * - top-eco-14 round 1, second try
+     - detailed route retried in its session; stopped, not converging
+     -
+     -
+     -
+     -
+     - 6,521 after 4 passes
+     - second DRT-1231 stop
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

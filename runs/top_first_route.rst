@@ -255,5 +255,15 @@ edge reads worse than -8.4 ps at SS (scan_in[51] into tile 6's chain).
 top-eco-14 round 1 (flow variant eco, the ECO script and settings of b4082bf) placed its 2,087 cells and rerouted 3,767
 nets, and its detailed route stopped 7 minutes into its first pass on DRT-1231 (``Pin
 u_load_port.expected\[0\]\[0\]_reg/SE does not have access point``), a cell and net that the round had
-not touched. The ECO now routes again, in the same session, with the wires of every net on such a
-pin's cell destroyed (e07a158), and ``make top`` went on from round 1 at 20:53.
+not touched. Pin access at the route's start had found points for every pin (no pin without one).
+
+Second try (e07a158, from 20:53): the route, run again in the same session with the wires of the
+five nets on that cell destroyed, stopped so 13 minutes in on ``u_sequencer.a_next\[7\]_reg/SE``,
+about 10 um away (both cells in the channel below tile 5's lower edge), and the third call ended its
+first pass with 14,100 violations and held at 6,521 after four optimisation passes (7,487, 7,392,
+6,552, 6,521; mostly shorts on M2, M4 and M6), where the base layout's route had 1,732 after its
+first. The run was stopped at 22:30 as not converging.
+
+Third try (36eab7e, from 22:34): every round's detailed route now starts from no signal wire, on
+the incremental global route's guides (eco_route_from_guides), as the base layout's route did from
+its own in 72 minutes; a round's incremental route took 70 to 80.
