@@ -19,7 +19,9 @@ The top rebuilt from the committed files of a13c295 through its five ECO rounds 
 Flat timing of the whole hierarchy on that layout then missed setup by 19.4 ps at SS and hold by 1.2 ps at FF (runs/flat_timing.rst).
 The setup miss runs through a tile's input pin with a 1.85 ns transition: the tile's views state no transition limit and give its input constraints as scalars, and the top's SDC set no limit of its own, so neither the flow, the ECO nor sign-off judged the tiles' 3,976 input pins, and 1,089 of them were over 288 ps at SS.
 The SDC now bars transitions over 320 ps on the whole level (3ae759b), and sign-off's electrical check then finds 814 pins over on that layout (`top-eco13-r5-limit`, worst 1.882 ns), which is the open electrical row.
-The top is being rebuilt from its placement with the limit, with a buffer of its own for each SRAM clock pin (f206185) and the ECO's hold margin raised to 12 ps (5e743aa): placement, the clock tree and global routing are built (`top-place-12` to `top-grt-13`: no overflow, setup +0.58 ps and hold +0.009 ps after repair); detailed routing, the five ECO rounds and the sign-off of the result remain (runs/top_first_route.rst).
+The top is being rebuilt from its placement with the limit, with a buffer of its own for each SRAM clock pin (f206185) and the ECO's hold margin raised to 12 ps (5e743aa). Placement, the clock tree, global and detailed routing and the base GDS are built (`top-place-12` to `top-final-13`: no overflow, 2 M6 markers left to the ECO, setup -8.06 ps in the flow's final report).
+Flat timing of that base layout (`top-final-13-flat`) reads what the tiles' views read (setup -11.3 ps at SS on the top's own load-port paths, hold -22.3 ps at FF ahead of the ECO's hold repair) and +22.3 ps of setup inside every tile: with the limit, no path loses slack inside a tile to a slow transition at its pin.
+ECO round 1 (`top-eco-14`) stopped twice in detailed routing on DRT-1231, a pin with no access point on nets that the round had not touched, so each round's route now starts from no signal wire, on the incremental global route's guides (36eab7e); that round, rounds 2 to 5 and the sign-off of the result remain (runs/top_first_route.rst).
 
 Each figure names the run (runs/runs.rst) or check that made it; sign-off's own figures are in runs/signoff.csv. The top's figures below are those of `top-eco-13` round 5 (committed files of a13c295) unless a run says otherwise.
 
@@ -58,18 +60,18 @@ Closed:
 - The top's clock tree keeps every clock sink under its clock gate (`make check-clock-gates-top` passes on each layout), and its layout is equivalent to the synthesised netlist and to the RTL (top-signoff-4).
 - The port skew of clk and the clock slew at the registers, within their bars at every corner (top-signoff-4).
 - The top's supply: the ECO adds the M2-to-M5 via stacks that the grid generator leaves out on rails under the tiles' edges, and the drop fed at the bumps is within its bar.
-- An ECO stage on the routed database (flow/scripts/eco.tcl), one flow variant a round: clock-wire buffers, rail via stacks, port skew, a repeater for each pin over its slew limit, setup and hold repair, incremental route (markers that outlive it are routed round obstructions in a repair session of its own), extraction in a session of its own.
+- An ECO stage on the routed database (flow/scripts/eco.tcl), one flow variant a round: clock-wire buffers, rail via stacks, port skew, a repeater for each pin over its slew limit, setup and hold repair, incremental global route and a detailed route of every signal net on its guides (markers that outlive it are routed round obstructions in a repair session of its own), extraction in a session of its own.
 - The project's own checks, each seen to fail on bad inputs: floorplan, scan shift simulation, four-state reset simulation, register accesses lost to a clk reset (gate-level, event-driven), flat timing and loop report, Vt mix, utilization and channels, clock arrivals, and clock gates at the top. On top-eco-13 round 5 every one ran; flat timing reports the two misses above.
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
 Open (each miss is a row of signoff/pending with its figure):
-- The top rebuilt with the transition limit: detailed routing of the base layout, the five ECO rounds, then the full sign-off and the project's own checks on the result. Until then signoff/ctc_top.toml names a layout (eco5) that the present commit has not built. Here (12 threads, 2.0 GHz cores) placement took 12 minutes, the tree 10 and global routing 80, 67 of them in its repair; detailed routing had passed its first iteration (11,079 violations) after 30 minutes when the session stopped, and restarts from the global route's database.
-- Transition at the tiles' input pins (ctc_top:electrical): 814 pins over 320 ps at SS on top-eco-13 round 5. The placement with the limit repaired 58 nets at once; what the routed layout and the ECO leave is not yet known.
-- Flat timing (ctc_top_flat_setup, ctc_top_flat_hold): setup -19.4 ps at SS through those transitions, and hold -1.2 ps at FF on paths out of a tile, 7.5 ps worse than on the tile's views. The ECO now repairs hold to 12 ps for that.
+- The top rebuilt with the transition limit: the five ECO rounds, then the full sign-off and the project's own checks on the result. Until then signoff/ctc_top.toml names a layout (eco5) that the present commit has not built. Here (12 threads, 2.0 GHz cores) placement took 12 minutes, the tree 10, global routing 80 (67 of them in its repair), detailed routing 72 (restarted from the global route's database) and the final report and base GDS 7.
+- Transition at the tiles' input pins (ctc_top:electrical): 814 pins over 320 ps at SS on top-eco-13 round 5. On the rebuilt base layout the flow's final report finds 24 pins over, none of them a tile's, and the ECO's first reading 59; sign-off has not judged it yet.
+- Flat timing (ctc_top_flat_setup, ctc_top_flat_hold): setup -19.4 ps at SS through those transitions, and hold -1.2 ps at FF on paths out of a tile, 7.5 ps worse than on the tile's views (top-eco-13 round 5). On the rebuilt base layout, before any ECO round, flat timing equals the views' figures (top-final-13-flat); the ECO now repairs hold to 12 ps.
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on every layout since, last on top-eco-13 round 5 in top-signoff-4, with the same result; `make check-csr-lost` stands in and passes.
 - The grid generator's missing via stacks are mended in the ECO; they belong in the floorplan's grid script.
 - `make signoff` has not been run through from a clean checkout, so its duration is not measured. Its parts took 49 minutes for the tile to its views, 37 minutes for the tile's full sign-off (3 jobs, beside the top), 2 hours for the top to its base GDS, 60 to 100 minutes an ECO round and 50 minutes for the top's full sign-off (8 jobs): about 12 hours on this machine, estimated from the parts.
-- Known weaknesses: the tile's views give its input constraints as scalars, with no dependence on the transition at the pin, so only flat timing shows what a slow input transition costs inside a tile; mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); the top's register clock arrivals spread over 274 ps at SS (round 5); hold repair needs thousands of buffers (5,571 after the tree of top-cts-13); the choice of an SRAM clock tap is sensitive to placement (top-cts-12); an ECO round takes 60 to 100 minutes, most of it in a detailed route whose first passes visit the whole die, and a route that keeps a marker costs a repair session of about an hour more.
+- Known weaknesses: the tile's views give its input constraints as scalars, with no dependence on the transition at the pin, so only flat timing shows what a slow input transition costs inside a tile; mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); the top's register clock arrivals spread over 274 ps at SS (round 5); hold repair needs thousands of buffers (5,571 after the tree of top-cts-13); the choice of an SRAM clock tap is sensitive to placement (top-cts-12); an ECO round takes 60 to 100 minutes, most of it in a detailed route whose first passes visit the whole die, and a route that keeps a marker costs a repair session of about an hour more; why the ECO's route of only the changed nets stopped on DRT-1231 at pins of untouched cells (top-eco-14 round 1) is not known, and routing every net from its guides avoids the stop without explaining it.
 
 ## RTL freeze
 
