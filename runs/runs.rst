@@ -454,6 +454,14 @@ and corner with extracted parasitics.
      -
      - 6,521 after 4 passes
      - second DRT-1231 stop
+   * - top-eco-14 round 1, third try
+     - route of every signal net from guides (60 min); marker retry stopped
+     -
+     -
+     -
+     -
+     - 2 (M6, tile 2's edge)
+     - 39,226 nets routed
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

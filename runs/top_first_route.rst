@@ -266,4 +266,11 @@ first. The run was stopped at 22:30 as not converging.
 
 Third try (36eab7e, from 22:34): every round's detailed route now starts from no signal wire, on
 the incremental global route's guides (eco_route_from_guides), as the base layout's route did from
-its own in 72 minutes; a round's incremental route took 70 to 80.
+its own in 72 minutes; a round's incremental route took 70 to 80. The round's edits repeated the
+first try's (2,087 cells placed, 3,767 nets changed); with every signal net unrouted (39,226 nets)
+its route ran from about 22:52 to 23:52 without a DRT-1231 stop: 11,700 violations after the first
+pass, 1,898 after the first optimisation pass, and 2 at the end, the same spacing and end-of-line
+pair on M6 at g_tile[2]'s edge (net9211, x 240.555 um, 21 nm from the tile's outline) that the base
+layout's route left. Its first retry (net9211 unrouted, no guide moved, since the marker lies beside
+a tile and no guide box straddles its edge) had not ended when the run was stopped at 00:23, so the
+round has no database yet; ``make top`` runs it again from its start.

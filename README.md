@@ -21,7 +21,7 @@ The setup miss runs through a tile's input pin with a 1.85 ns transition: the ti
 The SDC now bars transitions over 320 ps on the whole level (3ae759b), and sign-off's electrical check then finds 814 pins over on that layout (`top-eco13-r5-limit`, worst 1.882 ns), which is the open electrical row.
 The top is being rebuilt from its placement with the limit, with a buffer of its own for each SRAM clock pin (f206185) and the ECO's hold margin raised to 12 ps (5e743aa). Placement, the clock tree, global and detailed routing and the base GDS are built (`top-place-12` to `top-final-13`: no overflow, 2 M6 markers left to the ECO, setup -8.06 ps in the flow's final report).
 Flat timing of that base layout (`top-final-13-flat`) reads what the tiles' views read (setup -11.3 ps at SS on the top's own load-port paths, hold -22.3 ps at FF ahead of the ECO's hold repair) and +22.3 ps of setup inside every tile: with the limit, no path loses slack inside a tile to a slow transition at its pin.
-ECO round 1 (`top-eco-14`) stopped twice in detailed routing on DRT-1231, a pin with no access point on nets that the round had not touched, so each round's route now starts from no signal wire, on the incremental global route's guides (36eab7e); that round, rounds 2 to 5 and the sign-off of the result remain (runs/top_first_route.rst).
+ECO round 1 (`top-eco-14`) stopped twice in detailed routing on DRT-1231, a pin with no access point on nets that the round had not touched, so each round's route now starts from no signal wire, on the incremental global route's guides (36eab7e). So routed, round 1 ran through in 60 minutes without a stop and left the base layout's two M6 markers at tile 2's edge, whose retry had not ended when the run was stopped; round 1 from its start, rounds 2 to 5 and the sign-off of the result remain (runs/top_first_route.rst).
 
 Each figure names the run (runs/runs.rst) or check that made it; sign-off's own figures are in runs/signoff.csv. The top's figures below are those of `top-eco-13` round 5 (committed files of a13c295) unless a run says otherwise.
 
