@@ -18,8 +18,13 @@ set eco_hold_margin 12.0
 # 70 to 80 minutes here (its initial pass reroutes every net). Round 1 leaves hold misses where the clock buffers it
 # adds and the new nets were timed without wires; round 2 repairs on round 1's extraction.
 set eco_rounds 5
-# Further detailed routes of a round that left markers, each after the wires of the markers' nets are destroyed
-set eco_route_retries 2
+# Further detailed routes of a round that left markers, each after the wires of the markers' nets are destroyed.
+# None: such a retry cleared no marker on record, and each costs a route over the whole die (30 to 50 minutes).
+# top-eco-13 round 2: two retries, one with the guides moved off the SRAM's edge, kept the marker to the nanometre
+# (1 h 41 min); top-final-13: the base layout's route kept its two M6 markers beside tile 2 from its 20th pass to
+# its 64th; top-eco-14 round 1: the same two markers, whose retry could move no guide. The repair session, with
+# obstructions round the markers, is the step that cleared one (top-eco-13 round 2), so a round goes to it at once.
+set eco_route_retries 0
 # A round's detailed route starts from no signal wire, on the guides of the incremental global route (1), or reroutes
 # only the nets whose pins changed or moved (0). The latter stopped on DRT-1231, a pin with no access point, on nets
 # that the round had not touched (top-eco-14 round 1); the base layout's full route from its guides took 72 minutes,
