@@ -37,3 +37,6 @@ CI
    * - 4563a29
      - 18
      - the top's detailed route (niced)
+   * - c58c2d3
+     - 9
+     - the tile's flow of ``make signoff`` on a new machine (niced)
