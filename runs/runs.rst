@@ -358,6 +358,14 @@ and corner with extracted parasitics.
      -
      - 0
      - 3,645 um2, equal to tile-signoff-2
+   * - tile-signoff-5
+     - sign-off of the tile rebuilt by make signoff on a new machine, PASS
+     - +15.4
+     - 0
+     - +8.4
+     -
+     - 0
+     - 3,645 um2, equal to tile-signoff-2
    * - top-eco-13 round 4
      - ECO, routed clean at the first call
      - +7.64

@@ -96,3 +96,13 @@ and mutants 28 of 30 (93.3%) and 18 of 20 control (90%) with the same four survi
 +15.357 ps, hold +8.375 ps, 26,834 synthesised cells, 95,656 um of wire, 7.5134 mW), and
 ``--record`` left runs/signoff.csv unchanged.
 
+
+tile-signoff-5
+==============
+
+``make signoff`` from an empty build folder on a new machine (AMD EPYC, 15 cores), from commit c58c2d3, whose
+tile inputs are unchanged since 40f65c4. The tile took 21 minutes from synthesis to its three timing views (8
+threads), and its full ``signoff run signoff/ctc_tile.toml -j 3`` (build/signoff/ctc_tile, not ``--record``) took
+17 minutes beside the top's floorplan, placement and tree. SIGNOFF PASS, 27 checks passed, gate simulation 22 of 22
+among them. Every figure equals tile-signoff-2's: setup +15.357 ps, hold +8.375 ps, 26,834 synthesised cells,
+95,656 um of wire, 7.5134 mW.
