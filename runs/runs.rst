@@ -470,6 +470,14 @@ and corner with extracted parasitics.
      -
      - 2 (M6, tile 2's edge)
      - 39,226 nets routed
+   * - top-final-14
+     - make signoff's rebuild on a new machine: base GDS in 90 min
+     - -8.06
+     - -16.55
+     - -22.31 (FF, ECO's reading)
+     - 0
+     - 2 (M6, tile 2's edge)
+     - wire 520,972 um, equal to top-final-13
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

@@ -274,3 +274,26 @@ pair on M6 at g_tile[2]'s edge (net9211, x 240.555 um, 21 nm from the tile's out
 layout's route left. Its first retry (net9211 unrouted, no guide moved, since the marker lies beside
 a tile and no guide box straddles its edge) had not ended when the run was stopped at 00:23, so the
 round has no database yet; ``make top`` runs it again from its start.
+
+top-final-14: the top rebuilt by make signoff on a new machine
+=============================================================
+
+``make signoff`` from an empty build folder on a new machine (AMD EPYC, 15 cores), started at commit c58c2d3;
+the top's stages began at ca4f29e, whose only change, the ECO's settings, no stage before the ECO reads. Times of
+the top's stages at 12 threads, beside the tile's sign-off (3 jobs) for the first 17 minutes: synthesis under
+1 minute, floorplan 1, placement 5, tree 6, global route and its repairs 44 (37 of them in repair_timing),
+detailed route 29 (peak 21.8 GB) and the final report and base GDS 4; 90 minutes from synthesis to the base GDS,
+against about 3 hours 20 minutes for the same stages on the machine of top-final-13 (2.0 GHz cores).
+
+Every figure read equals top-final-13's: the global route's 141 slew buffers, the detailed route's 11,079
+violations after its first pass and 1,732 after the first optimisation pass, 520,972 um of wire, the same two M6
+markers at g_tile[2]'s edge (net9211), the final report's setup of -8.06 ps, and the ECO's first reading of the
+layout (setup -15.89 ps and hold -6.47 ps at SS, hold -22.31 ps at FF, 59 slew pins). The top's flow therefore
+repeats exactly at 12 threads on another machine, as the tile's does at 8.
+
+The markers' net, read from the base database in a session of its own (a script outside the build): net9211
+runs from place9211, a BUFx3 in the channel left of tile 2 at (239.6, 173.3) um, to output511 at the die's north
+edge. The router took it up to M6 and onto the last M7 track before the tile's edge (x 240.512 to 240.544), and
+the M6 landing of that via (x 240.501 to 240.555) lies 21 nm from the tile's M6 obstruction, which begins at the
+outline (x 240.576). The net's M7 guide is the gcell column x 239.97 to 240.54 along the tile's edge; the router
+kept the via there for 44 passes.
