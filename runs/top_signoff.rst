@@ -204,3 +204,10 @@ build/so/top_eco13_r5_limit, 10 minutes): sdc passes 23 of 23, with the new max_
 electrical reads slew over 0.32 ns on 814 pins at SS, 468 at TT and 370 at FF, every one a
 tile's input pin, the worst g_tile[4].u_tile/b_data[175] at 1.882 ns. That is the figure of
 the electrical row in signoff/pending until the top, rebuilt with the limit, is judged.
+
+top-gatesim-base14
+------------------
+
+Sign-off's gate simulation alone on the base layout of top-final-14 (``--only gatesim -D variant=base -j 2``,
+build/so/top_gatesim_base, 2 minutes, signoff 1.6d): 21 of 22 items, final/test=reset_clk failing as on every run
+before (register 03 reads 00000004 after rst_n with a write requested, expected 00000044). The 'tool:' row stands.
