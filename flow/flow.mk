@@ -184,7 +184,11 @@ top_eco_run = $(call flow_orfs,ctc_top,run FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR
     RUN_LOG_NAME_STEM=$(5) ECO_IN=$(4) ECO_IN_SDC=../$(3)/6_final.sdc ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/$(3)/6_final.spef \
     ECO_FIRST_ROUND=$(2) ECO_LAST_ROUND=$(2) ECO_SETTINGS=$(CURDIR)/flow/ctc_top/eco_settings.tcl \
     ECO_EXTRACT_TCL=$(CURDIR)/flow/scripts/eco_extract.tcl \
-    ECO_SUMMARY=$(CURDIR)/$(TOP_REPORTS)/$(1)/eco_summary.txt $(6))
+    ECO_SUMMARY=$(CURDIR)/$(TOP_REPORTS)/$(1)/eco_summary.txt ECO_MARKER_REPORTS='$(call top_eco_marker_reports,$(2))' $(6))
+# The marker reports of the routes before round N: the base layout's, then each earlier round's
+top_eco_variant = $(if $(filter 1,$(1)),eco,eco$(1))
+top_eco_marker_reports = $(CURDIR)/$(TOP_REPORTS)/base/5_route_drc.rpt \
+  $(foreach k,$(wordlist 2,$(1),x 1 2 3 4),$(CURDIR)/$(TOP_REPORTS)/$(call top_eco_variant,$(k))/eco_round$(k)_drc.rpt)
 # $(call top_eco,VARIANT,ROUND,INPUT VARIANT): a round's session; if its route left markers (it then writes
 # 6_0_eco_roundN_violations.odb and fails), a repair session of its own routes their nets again and ends the round
 top_eco_markers = $(TOP_RESULTS)/$(1)/6_0_eco_round$(2)_violations.odb

@@ -30,6 +30,9 @@ set eco_route_retries 0
 # that the round had not touched (top-eco-14 round 1); the base layout's full route from its guides took 72 minutes,
 # as a round's incremental route took 70 to 80.
 set eco_route_from_guides 1
+# A round's first route is made round obstructions at the markers that the earlier routes of the chain left (1),
+# since they recur on the unchanged nets' guides, or without them (0); flow/scripts/eco.tcl, eco_known_marker_keepouts
+set eco_known_markers 1
 # In the repair session of a round whose route left markers, each marker's box grown by this much (um) is kept free
 # of wires on its layer and the routing layers next to it, so that the marked nets are routed round it
 set eco_marker_keepout 1.0

@@ -19,11 +19,12 @@
 # Unchanged nets keep their extracted parasitics, and changed ones are timed without their wires until the round
 # extracts again; the margins allow for that. A round places only new and resized cells, destroys the wires of nets
 # whose pins changed or moved (with eco_route_from_guides, of every signal net), routes them again (incremental global
-# route, then detailed route on its guides; a route that
-# leaves markers runs again, up to eco_route_retries times, with the wires of the nets that they name destroyed and
-# their guides moved out of gcells that the edge of a macro beside the marker cuts; markers still left end the
-# session with the database written, and a repair session routes their nets again round obstructions) and
-# extracts the whole level. A detailed route costs 70 to 80 minutes here, so a further round runs only while something is still
+# route, then detailed route on its guides, round obstructions at the markers that the chain's earlier routes left; a
+# route that leaves markers runs again, up to eco_route_retries times, with the wires of the nets that they name
+# destroyed and their guides moved out of gcells that the edge of a macro beside the marker cuts; markers still left
+# end the session with the database written, and a repair session routes their nets again round obstructions) and
+# extracts the whole level. A detailed route costs 30 to 80 minutes (the faster on the machine of top-final-14), so a
+# further round runs only while something is still
 # missed, up to eco_rounds. Each state's figures go to ECO_SUMMARY, one line a figure.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) $::env(ECO_IN_SDC)
@@ -236,6 +237,35 @@ proc eco_detailed_route {report} {
   detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
 }
 
+# Routing obstructions, for a round's first route, round the markers that the earlier routes of the chain left
+# (eco_known_markers): ECO_MARKER_REPORTS names their marker reports, the base layout's route first, and of a round
+# whose repair session renamed its first route's report to REPORT.first, that one is read. The markers recur, since
+# every round routes the unchanged nets on the same guides: the base layout's route kept two M6 markers beside tile 2
+# (net9211, a via from M7 to M6 21 nm from the tile's obstruction, on the gcell column along the tile's edge) from its
+# 20th pass to its 64th, and round 1's route left the same two (top-eco-14, top-final-14), each round then costing a
+# repair session. The obstructions are those of the repair session (eco_marker_keepouts), made before the session's
+# first detailed route, the only call that reads them, and removed after it. A named report that is missing stops the
+# round.
+proc eco_known_marker_keepouts {} {
+  if {!$::eco_known_markers} {
+    return {}
+  }
+  if {![info exists ::env(ECO_MARKER_REPORTS)] || [llength $::env(ECO_MARKER_REPORTS)] == 0} {
+    error "eco: eco_known_markers is set and ECO_MARKER_REPORTS names no report"
+  }
+  set keepouts {}
+  foreach report $::env(ECO_MARKER_REPORTS) {
+    if {[file exists $report.first]} {
+      set report $report.first
+    }
+    if {![file exists $report]} {
+      error "eco: no marker report $report"
+    }
+    lappend keepouts {*}[eco_marker_keepouts $report]
+  }
+  return $keepouts
+}
+
 # Routes again every net whose pins changed or moved, and with eco_route_from_guides every signal net, on the
 # incremental global route's guides. top-eco-14 round 1, routing only the changed nets, stopped 7 minutes into its
 # first pass on DRT-1231 (a pin with no access point) at u_load_port.expected[0][0]_reg/SE, a cell and net that the
@@ -264,8 +294,14 @@ proc eco_route {snapshot label} {
   puts $summary "$label rerouted_nets [llength $nets]"
   flush $summary
   global_route -end_incremental
+  set keepouts [eco_known_marker_keepouts]
+  puts $summary "$label known_marker_keepouts [llength $keepouts]"
+  flush $summary
   set report $::env(REPORTS_DIR)/eco_${label}_drc.rpt
   eco_detailed_route $report
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
   set violations [drt::detailed_route_num_drvs]
   puts $summary "$label route_violations $violations"
   flush $summary
