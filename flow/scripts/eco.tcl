@@ -276,21 +276,11 @@ proc eco_route {snapshot label} {
   global summary eco_route_from_guides
   set changed [eco_changed_nets $snapshot]
   puts $summary "$label changed_nets [llength $changed]"
+  set nets $changed
   if {$eco_route_from_guides} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
-    }
-  } else {
-    set nets $changed
+    set nets [eco_signal_nets]
   }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  eco_destroy_wires $nets
   puts $summary "$label rerouted_nets [llength $nets]"
   flush $summary
   global_route -end_incremental
@@ -314,11 +304,7 @@ proc eco_route {snapshot label} {
     if {[llength $marked] == 0} {
       break
     }
-    foreach net $marked {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    eco_destroy_wires $marked
     puts $summary "$label retry${retry}_guides_moved [eco_marker_guides $report]"
     flush $summary
     file rename -force $report $report.$retry
@@ -511,12 +497,36 @@ proc eco_marker_keepouts {report} {
   return $obstructions
 }
 
+# Every signal net of the block
+proc eco_signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # The repair session of a round whose first session ended with markers (6_0_eco_LABEL_violations.odb): the nets
-# that the markers name lose their wires and are routed again, the first route of this session, round obstructions
-# at the markers (eco_marker_keepouts). top-eco-13 round 2: the marker beside tile 5's A SRAM outlived the first
-# route and both retries of its session, the second with the net's guides moved a gcell off the SRAM's edge.
+# that the markers name, and with eco_route_from_guides every signal net, lose their wires and are routed again on
+# their guides, the first route of this session, round obstructions at those markers and at the chain's earlier
+# ones (eco_marker_keepouts, eco_known_marker_keepouts). top-eco-13 round 2: the marker beside tile 5's A SRAM
+# outlived the first route and both retries of its session, the second with the net's guides moved a gcell off the
+# SRAM's edge, and the repair session routed it clean. top-eco-14 round 1 (top-final-14's rebuild): the repair
+# session that rerouted only the marked net, with the other wires kept, stopped in its third pass on DRT-1231 at
+# a_write_data[250]_reg/SI, a pin that it had not touched, as the round's first try had when it rerouted only the
+# changed nets.
 proc eco_repair_route {label} {
-  global summary
+  global summary eco_route_from_guides
   set report $::env(REPORTS_DIR)/eco_${label}_drc.rpt
   set marked [eco_marker_nets $report]
   set keepouts [eco_marker_keepouts $report]
@@ -526,11 +536,16 @@ proc eco_repair_route {label} {
   if {[llength $marked] == 0 || [llength $keepouts] == 0} {
     error "eco: the markers of $report name no net or lie where no obstruction can be made"
   }
-  foreach net $marked {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  set known [eco_known_marker_keepouts]
+  puts $summary "$label repair_known_marker_keepouts [llength $known]"
+  lappend keepouts {*}$known
+  set nets $marked
+  if {$eco_route_from_guides} {
+    set nets [eco_signal_nets]
   }
+  eco_destroy_wires $nets
+  puts $summary "$label repair_rerouted_nets [llength $nets]"
+  flush $summary
   file rename -force $report $report.first
   eco_detailed_route $report
   set violations [drt::detailed_route_num_drvs]
