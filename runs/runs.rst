@@ -478,6 +478,22 @@ and corner with extracted parasitics.
      - 0
      - 2 (M6, tile 2's edge)
      - wire 520,972 um, equal to top-final-13
+   * - make-signoff-1
+     - make signoff from an empty build folder: tile 21 min, tile sign-off PASS (17 min), top stopped in ECO round 1 (139 min), top sign-off and own checks on the top failed for want of its layout; 166 min in all
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-eco-15 round 1, first try
+     - ECO edits, route from guides (30 min), repair session of the marked net alone: DRT-1231 stop
+     -
+     -
+     -
+     -
+     - 2, then 390 in the repair
+     - 39,226 nets routed
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

@@ -297,3 +297,26 @@ edge. The router took it up to M6 and onto the last M7 track before the tile's e
 the M6 landing of that via (x 240.501 to 240.555) lies 21 nm from the tile's M6 obstruction, which begins at the
 outline (x 240.576). The net's M7 guide is the gcell column x 239.97 to 240.54 along the tile's edge; the router
 kept the via there for 44 passes.
+
+top-eco-15 round 1, first try: the repair session stops on DRT-1231
+-------------------------------------------------------------------
+
+Round 1 on top-final-14, in the same ``make signoff`` run (commit ca4f29e: no in-session retry), from 02:43. Its
+edits and route repeated those of top-eco-14 round 1's third try: 2,087 cells placed, 3,767 nets changed,
+39,226 signal nets routed from guides in 30 minutes, and the same two M6 markers at g_tile[2]'s edge. The
+repair session followed at once. Its obstructions were on M5 and M7 only (x 240.030 to 241.576, y 173.080 to
+175.112), since the tile's supply pins lie on M6; it destroyed net9211's wire alone and routed with every other
+wire kept. Its first pass (8.5 minutes) read 388 violations, where wires already ran through the new
+obstructions, its second 390, and its third stopped on DRT-1231 (``Pin a_write_data\[250\]_reg/SI does not have
+access point``), a pin that it had not touched. That is the stop of the round's first try in top-eco-14, on a
+route that kept the wires of most nets, and the help text of the sign-off tool names the same stop for an
+ECO's route on a routed block.
+
+``make signoff`` then ran its remaining steps on a top with no ECO round: the top's sign-off and every own
+check that reads the top's layout failed for want of it (9,961 s in all; runs/runs.rst, make-signoff-1).
+
+Two changes follow. 47c80b3: each round's first route is made round the obstructions at the markers that the
+chain's earlier routes left (the base layout's route, then each earlier round's first route), since the unchanged
+nets keep their guides and the two markers recur there. f3a7e7f: the repair session, with eco_route_from_guides,
+routes every signal net from its guides as the first session does, round its own markers' obstructions and the
+known ones, instead of the marked nets alone.
