@@ -309,7 +309,7 @@ repair session followed at once. Its obstructions were on M5 and M7 only (x 240.
 wire kept. Its first pass (8.5 minutes) read 388 violations, where wires already ran through the new
 obstructions, its second 390, and its third stopped on DRT-1231 (``Pin a_write_data\[250\]_reg/SI does not have
 access point``), a pin that it had not touched. That is the stop of the round's first try in top-eco-14, on a
-route that kept the wires of most nets, and the help text of the sign-off tool names the same stop for an
+route that kept the wires of most nets, and 'signoff help closing' (asap7, at 20,000 cells and more) names the same stop for an
 ECO's route on a routed block.
 
 ``make signoff`` then ran its remaining steps on a top with no ECO round: the top's sign-off and every own

@@ -237,23 +237,24 @@ proc eco_detailed_route {report} {
   detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
 }
 
-# Routing obstructions, for a round's first route, round the markers that the earlier routes of the chain left
-# (eco_known_markers): ECO_MARKER_REPORTS names their marker reports, the base layout's route first, and of a round
+# Routing obstructions round the markers that the earlier routes of the chain left, and their nets' guides moved off
+# the macro's edge beside them, for a round's first route (eco_known_markers): ECO_MARKER_REPORTS names their marker reports, the base layout's route first, and of a round
 # whose repair session renamed its first route's report to REPORT.first, that one is read. The markers recur, since
 # every round routes the unchanged nets on the same guides: the base layout's route kept two M6 markers beside tile 2
 # (net9211, a via from M7 to M6 21 nm from the tile's obstruction, on the gcell column along the tile's edge) from its
 # 20th pass to its 64th, and round 1's route left the same two (top-eco-14, top-final-14), each round then costing a
 # repair session. The obstructions are those of the repair session (eco_marker_keepouts), made before the session's
-# first detailed route, the only call that reads them, and removed after it. A named report that is missing stops the
-# round.
-proc eco_known_marker_keepouts {} {
+# first detailed route, the only call that reads them, and removed after it; with them alone, round 1 of top-eco-15
+# put the same via 2 um further north, so the guides move too (eco_marker_guides). A named report that is missing
+# stops the round.
+proc eco_known_marker_reports {} {
   if {!$::eco_known_markers} {
     return {}
   }
   if {![info exists ::env(ECO_MARKER_REPORTS)] || [llength $::env(ECO_MARKER_REPORTS)] == 0} {
     error "eco: eco_known_markers is set and ECO_MARKER_REPORTS names no report"
   }
-  set keepouts {}
+  set reports {}
   foreach report $::env(ECO_MARKER_REPORTS) {
     if {[file exists $report.first]} {
       set report $report.first
@@ -261,9 +262,26 @@ proc eco_known_marker_keepouts {} {
     if {![file exists $report]} {
       error "eco: no marker report $report"
     }
+    lappend reports $report
+  }
+  return $reports
+}
+
+proc eco_known_marker_keepouts {} {
+  set keepouts {}
+  foreach report [eco_known_marker_reports] {
     lappend keepouts {*}[eco_marker_keepouts $report]
   }
   return $keepouts
+}
+
+# The guides of the known markers' nets, moved off the macro's edge beside them (eco_marker_guides)
+proc eco_known_marker_guides {} {
+  set moved 0
+  foreach report [eco_known_marker_reports] {
+    incr moved [eco_marker_guides $report]
+  }
+  return $moved
 }
 
 # Routes again every net whose pins changed or moved, and with eco_route_from_guides every signal net, on the
@@ -286,6 +304,7 @@ proc eco_route {snapshot label} {
   global_route -end_incremental
   set keepouts [eco_known_marker_keepouts]
   puts $summary "$label known_marker_keepouts [llength $keepouts]"
+  puts $summary "$label known_marker_guides_moved [eco_known_marker_guides]"
   flush $summary
   set report $::env(REPORTS_DIR)/eco_${label}_drc.rpt
   eco_detailed_route $report
@@ -325,8 +344,12 @@ proc eco_route {snapshot label} {
 # edge of tile 5's A SRAM cuts (x 126.54 to 127.11, the SRAM ending at 127.024); its M2 jogs there stayed spacing
 # markers beside the SRAM's obstruction for 60 passes, and again when the net alone was routed anew on that guide.
 # The detailed router reads the guides again at each call (obstructions made after its first call it does not
-# read). A guide box of such a net that straddles an edge of the macro and is at most a gcell and a half across it
-# moves one box width away from the macro; longer boxes stay, and the moved boxes still meet them.
+# read). A guide box of such a net that straddles an edge of the macro, or lies outside it within a gcell of the
+# edge, and is at most a gcell and a half across it moves one box width away from the macro; longer boxes stay, and
+# the moved boxes still meet them. A net with a pin on that macro keeps its guides. top-final-14: net9211's M7 guide,
+# the gcell column x 239.97 to 240.54 along tile 2's edge (x 240.576), led the router to a via from M7 to M6 21 nm
+# from the tile's M6 obstruction; with obstructions on M5 and M7 round that marker, the route put the same via 2 um
+# further north (top-eco-15 round 1).
 proc eco_marker_guides {report} {
   set block [ord::get_db_block]
   set moved 0
@@ -370,9 +393,20 @@ proc eco_marker_guides {report} {
   set xs [$grid getGridX]
   set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
   set limit [expr {$step * 3 / 2}]
+  set moves {}
   foreach pair $pairs {
     lassign $pair inst net
     set m [$inst getBBox]
+    # A net with a pin on the macro keeps its guides there, where it reaches that pin
+    set on_macro 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        set on_macro 1
+      }
+    }
+    if {$on_macro} {
+      continue
+    }
     foreach guide [$net getGuides] {
       set b [$guide getBox]
       set w [expr {[$b xMax] - [$b xMin]}]
@@ -381,24 +415,56 @@ proc eco_marker_guides {report} {
       set dy 0
       set beside_y [expr {[$b yMax] > [$m yMin] && [$b yMin] < [$m yMax]}]
       set beside_x [expr {[$b xMax] > [$m xMin] && [$b xMin] < [$m xMax]}]
-      if {$beside_y && $w <= $limit && [$b xMin] < [$m xMax] && [$b xMax] > [$m xMax]} {
+      if {$beside_y && $w <= $limit && [$b xMin] < [$m xMax] + $step && [$b xMax] > [$m xMax]} {
         set dx $w
-      } elseif {$beside_y && $w <= $limit && [$b xMin] < [$m xMin] && [$b xMax] > [$m xMin]} {
+      } elseif {$beside_y && $w <= $limit && [$b xMin] < [$m xMin] && [$b xMax] > [$m xMin] - $step} {
         set dx [expr {-$w}]
-      } elseif {$beside_x && $h <= $limit && [$b yMin] < [$m yMax] && [$b yMax] > [$m yMax]} {
+      } elseif {$beside_x && $h <= $limit && [$b yMin] < [$m yMax] + $step && [$b yMax] > [$m yMax]} {
         set dy $h
-      } elseif {$beside_x && $h <= $limit && [$b yMin] < [$m yMin] && [$b yMax] > [$m yMin]} {
+      } elseif {$beside_x && $h <= $limit && [$b yMin] < [$m yMin] && [$b yMax] > [$m yMin] - $step} {
         set dy [expr {-$h}]
       }
       if {$dx == 0 && $dy == 0} {
         continue
       }
-      set box [odb::new_Rect [expr {[$b xMin] + $dx}] [expr {[$b yMin] + $dy}] [expr {[$b xMax] + $dx}] \
-        [expr {[$b yMax] + $dy}]]
-      odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $box [$guide isCongested]
-      odb::dbGuide_destroy $guide
-      incr moved
+      lappend moves [list $net $guide $dx $dy]
     }
+  }
+  # Where another guide box of the net meets a moved box, the part that they share moves with it as a new box, so
+  # that the net's guides stay joined (a long M7 box moved off the edge meets its M6 box at the far end so again)
+  set added {}
+  foreach move $moves {
+    lassign $move net guide dx dy
+    set b [$guide getBox]
+    foreach other [$net getGuides] {
+      if {$other eq $guide} {
+        continue
+      }
+      set o [$other getBox]
+      set x1 [expr {max([$o xMin], [$b xMin])}]
+      set y1 [expr {max([$o yMin], [$b yMin])}]
+      set x2 [expr {min([$o xMax], [$b xMax])}]
+      set y2 [expr {min([$o yMax], [$b yMax])}]
+      if {$x1 >= $x2 || $y1 >= $y2} {
+        continue
+      }
+      set key [list $net [[$other getLayer] getName] [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] \
+        [expr {$y2 + $dy}]]
+      if {$key ni $added} {
+        lappend added $key
+        odb::dbGuide_create $net [$other getLayer] [$other getViaLayer] [odb::new_Rect {*}[lrange $key 2 5]] \
+          [$other isCongested]
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move net guide dx dy
+    set b [$guide getBox]
+    set box [odb::new_Rect [expr {[$b xMin] + $dx}] [expr {[$b yMin] + $dy}] [expr {[$b xMax] + $dx}] \
+      [expr {[$b yMax] + $dy}]]
+    odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $box [$guide isCongested]
+    odb::dbGuide_destroy $guide
+    incr moved
   }
   return $moved
 }
@@ -539,6 +605,7 @@ proc eco_repair_route {label} {
   set known [eco_known_marker_keepouts]
   puts $summary "$label repair_known_marker_keepouts [llength $known]"
   lappend keepouts {*}$known
+  puts $summary "$label repair_guides_moved [expr {[eco_marker_guides $report] + [eco_known_marker_guides]}]"
   set nets $marked
   if {$eco_route_from_guides} {
     set nets [eco_signal_nets]
