@@ -320,3 +320,18 @@ chain's earlier routes left (the base layout's route, then each earlier round's 
 nets keep their guides and the two markers recur there. f3a7e7f: the repair session, with eco_route_from_guides,
 routes every signal net from its guides as the first session does, round its own markers' obstructions and the
 known ones, instead of the marked nets alone.
+
+top-eco-15 round 1, second try: the markers move with the obstructions
+----------------------------------------------------------------------
+
+``make top`` from 03:40 (commit f3a7e7f). The round's edits repeated the first try's; its route of the 39,226
+signal nets was made round the four obstructions of the base layout's markers (M5 and M7, x 240.030 to 241.576,
+y 173.080 to 175.112) and ended at 04:14 with 2 markers again: the same spacing and end-of-line pair of net9211
+on M6 at tile 2's edge, now at y 176.256 to 176.288, just north of the obstructions. The net's M7 guide is the
+gcell column x 239.97 to 240.54 along the tile's edge from y 173.28 to 232.56, so the router can drop to M6
+anywhere along it, on the M7 track next to the edge. The repair session (every signal net from its guides, round
+both markers' obstructions) was stopped during its first pass at 04:22, in favour of 398d851: the known markers'
+nets, and a repair session's marked nets, have their guide boxes that lie within a gcell of the macro's edge
+moved one box away from it, with the parts of the boxes that meet them moved along so that the guides stay joined.
+Read on this round's database in a session of its own (a script outside the build), net9211's M7 column moves to
+x 239.40 to 239.97 and an M6 box joins it to the net's M6 run at its north end; called again, it moves nothing.
