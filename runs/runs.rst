@@ -502,6 +502,14 @@ and corner with extracted parasitics.
      -
      - 2 (M6, tile 2's edge, 2 um further north)
      - 39,226 nets routed
+   * - top-eco-15 round 1
+     - ECO edits, route from guides with the known markers' obstructions and guides moved (41 min in all)
+     - -44.01
+     -
+     - -28.59 (FF)
+     -
+     - 0
+     - 2,087 cells placed, 39,226 nets routed
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

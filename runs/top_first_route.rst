@@ -335,3 +335,15 @@ nets, and a repair session's marked nets, have their guide boxes that lie within
 moved one box away from it, with the parts of the boxes that meet them moved along so that the guides stay joined.
 Read on this round's database in a session of its own (a script outside the build), net9211's M7 column moves to
 x 239.40 to 239.97 and an M6 box joins it to the net's M6 run at its north end; called again, it moves nothing.
+
+top-eco-15 round 1: the route is clean in the round's first session
+-------------------------------------------------------------------
+
+``make top`` from 04:22 (commit 398d851, 12 threads). The round's edits repeated the earlier tries' (119 clock
+buffers, 73 port registers moved, 59 slew repeaters, 2,087 cells placed, 3,767 nets changed). Before the route
+of the 39,226 signal nets, the base layout's markers gave four obstructions and two of net9211's guide boxes
+moved off tile 2's edge. The route's passes read 11,783, 1,906, 1,317, 26, 2, 2 and 0 violations, and it ended
+at 04:58 with none, so no repair session ran; the round, with its extraction and the flow's final report, took 41
+minutes. Summary after extraction (the ECO's own reading, sign-off's corners): setup -44.01 ps and hold
+-21.26 ps at SS, hold -28.59 ps at FF, 6 slew pins, clock slew 124.9 ps at SS on 102 pins, port registers from
+-32.3 to +80.0 ps of their mean. Round 2 started at 05:04.
