@@ -12,16 +12,18 @@ The routed tile (76.8 x 77.0 um, M1 to M6, run `tile-route-2`) is in doc/images/
 
 ## Status
 
-The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS on the layout of `tile-route-2` (`tile-signoff-2`, at 1d1d2da), and again, with every figure equal, on two rebuilds from an empty build folder (`tile-signoff-3` at 9773e4e's tile inputs; `tile-signoff-4` at e524537, with the bench run loader_rule).
+The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS on the layout of `tile-route-2` (`tile-signoff-2`, at 1d1d2da), and again, with every figure equal, on three rebuilds from an empty build folder (`tile-signoff-3` at 9773e4e's tile inputs; `tile-signoff-4` at e524537, with the bench run loader_rule; `tile-signoff-5`, by `make signoff` at c58c2d3 on a new machine).
 
 The top is **not signed off**.
 The top rebuilt from the committed files of a13c295 through its five ECO rounds (`top-final-11`, `top-eco-11` and `top-eco-13`) had its full sign-off run (`top-signoff-4`, recorded): every check of the layout passed, DRC, LVS, routing, equivalence, timing (setup +6.7 ps, hold +6.3 ps), electrical, clocks, IR and power among them, except gate simulation of one run through a fault of its simulator (a 'tool:' row, with an own event-driven check standing in).
 Flat timing of the whole hierarchy on that layout then missed setup by 19.4 ps at SS and hold by 1.2 ps at FF (runs/flat_timing.rst).
 The setup miss runs through a tile's input pin with a 1.85 ns transition: the tile's views state no transition limit and give its input constraints as scalars, and the top's SDC set no limit of its own, so neither the flow, the ECO nor sign-off judged the tiles' 3,976 input pins, and 1,089 of them were over 288 ps at SS.
 The SDC now bars transitions over 320 ps on the whole level (3ae759b), and sign-off's electrical check then finds 814 pins over on that layout (`top-eco13-r5-limit`, worst 1.882 ns), which is the open electrical row.
-The top is being rebuilt from its placement with the limit, with a buffer of its own for each SRAM clock pin (f206185) and the ECO's hold margin raised to 12 ps (5e743aa). Placement, the clock tree, global and detailed routing and the base GDS are built (`top-place-12` to `top-final-13`: no overflow, 2 M6 markers left to the ECO, setup -8.06 ps in the flow's final report).
+The top is being rebuilt from its placement with the limit, with a buffer of its own for each SRAM clock pin (f206185) and the ECO's hold margin raised to 12 ps (5e743aa).
+`make signoff` from an empty build folder on a new machine (`make-signoff-1`) rebuilt the tile, signed off again with equal figures (`tile-signoff-5`), and the top to its base GDS in 90 minutes with every figure equal to the earlier build's (`top-final-14`, as `top-final-13`: no overflow, 2 M6 markers at tile 2's edge left to the ECO, setup -8.06 ps in the flow's final report); it stopped in ECO round 1, whose repair session, rerouting the marked net alone, stopped on DRT-1231 at a pin that it had not touched.
 Flat timing of that base layout (`top-final-13-flat`) reads what the tiles' views read (setup -11.3 ps at SS on the top's own load-port paths, hold -22.3 ps at FF ahead of the ECO's hold repair) and +22.3 ps of setup inside every tile: with the limit, no path loses slack inside a tile to a slow transition at its pin.
-ECO round 1 (`top-eco-14`) stopped twice in detailed routing on DRT-1231, a pin with no access point on nets that the round had not touched, so each round's route now starts from no signal wire, on the incremental global route's guides (36eab7e). So routed, round 1 ran through in 60 minutes without a stop and left the base layout's two M6 markers at tile 2's edge, whose retry had not ended when the run was stopped; round 1 from its start, rounds 2 to 5 and the sign-off of the result remain (runs/top_first_route.rst).
+Each ECO round now routes every signal net from its guides (36eab7e), round obstructions at the markers that the earlier routes left and with those markers' nets' guides moved off the tile's edge (47c80b3, 398d851), and a repair session, where one is still needed, routes every net too (f3a7e7f).
+So routed, round 1 (`top-eco-15`) was clean in its first session, 41 minutes in all; rounds 2 to 5 and the sign-off of the result remain (runs/top_first_route.rst).
 
 Each figure names the run (runs/runs.rst) or check that made it; sign-off's own figures are in runs/signoff.csv. The top's figures below are those of `top-eco-13` round 5 (committed files of a13c295) unless a run says otherwise.
 
@@ -55,7 +57,7 @@ Closed:
 - Specification, interface and review table (doc/), reference model and its cases (model/, tests/cases/).
 - RTL of both levels at full size, frozen at bea35d2; the bench's ten runs and loader_rule pass on RTL at both levels, with mutants and coverage above their bars.
 - Both levels placed on their designed floorplans within the trial's bound (tile +36.3 ps, top +24.4 ps).
-- The tile: routed, abstract written one corner per session, full sign-off PASS, and the same PASS with equal figures on two rebuilds from scratch.
+- The tile: routed, abstract written one corner per session, full sign-off PASS, and the same PASS with equal figures on three rebuilds from scratch.
 - The top routed to GDS and mended by five ECO rounds from the committed files (top-eco-13), and its full sign-off run (top-signoff-4): every check of the layout passed but the gatesim 'tool:' item, before the transition limit was set.
 - The top's clock tree keeps every clock sink under its clock gate (`make check-clock-gates-top` passes on each layout), and its layout is equivalent to the synthesised netlist and to the RTL (top-signoff-4).
 - The port skew of clk and the clock slew at the registers, within their bars at every corner (top-signoff-4).
@@ -65,13 +67,13 @@ Closed:
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
 Open (each miss is a row of signoff/pending with its figure):
-- The top rebuilt with the transition limit: the five ECO rounds, then the full sign-off and the project's own checks on the result. Until then signoff/ctc_top.toml names a layout (eco5) that the present commit has not built. Here (12 threads, 2.0 GHz cores) placement took 12 minutes, the tree 10, global routing 80 (67 of them in its repair), detailed routing 72 (restarted from the global route's database) and the final report and base GDS 7.
+- The top rebuilt with the transition limit: ECO rounds 2 to 5, then the full sign-off and the project's own checks on the result. Until then signoff/ctc_top.toml names a layout (eco5) that the present commit has not built. On the machine of `top-final-14` (12 threads) placement took 5 minutes, the tree 6, global routing 44 (37 of them in its repair), detailed routing 29 and the final report and base GDS 4; ECO round 1 took 41.
 - Transition at the tiles' input pins (ctc_top:electrical): 814 pins over 320 ps at SS on top-eco-13 round 5. On the rebuilt base layout the flow's final report finds 24 pins over, none of them a tile's, and the ECO's first reading 59; sign-off has not judged it yet.
 - Flat timing (ctc_top_flat_setup, ctc_top_flat_hold): setup -19.4 ps at SS through those transitions, and hold -1.2 ps at FF on paths out of a tile, 7.5 ps worse than on the tile's views (top-eco-13 round 5). On the rebuilt base layout, before any ECO round, flat timing equals the views' figures (top-final-13-flat); the ECO now repairs hold to 12 ps.
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on every layout since, last on top-eco-13 round 5 in top-signoff-4, with the same result; `make check-csr-lost` stands in and passes.
 - The grid generator's missing via stacks are mended in the ECO; they belong in the floorplan's grid script.
-- `make signoff` has not been run through from a clean checkout, so its duration is not measured. Its parts took 49 minutes for the tile to its views, 37 minutes for the tile's full sign-off (3 jobs, beside the top), 2 hours for the top to its base GDS, 60 to 100 minutes an ECO round and 50 minutes for the top's full sign-off (8 jobs): about 12 hours on this machine, estimated from the parts.
-- Known weaknesses: the tile's views give its input constraints as scalars, with no dependence on the transition at the pin, so only flat timing shows what a slow input transition costs inside a tile; mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); the top's register clock arrivals spread over 274 ps at SS (round 5); hold repair needs thousands of buffers (5,571 after the tree of top-cts-13); the choice of an SRAM clock tap is sensitive to placement (top-cts-12); an ECO round takes 60 to 100 minutes, most of it in a detailed route whose first passes visit the whole die, and a route that keeps a marker costs a repair session of about an hour more; why the ECO's route of only the changed nets stopped on DRT-1231 at pins of untouched cells (top-eco-14 round 1) is not known, and routing every net from its guides avoids the stop without explaining it.
+- `make signoff` has not run through: its first run from an empty build folder (`make-signoff-1`, 166 minutes) stopped in ECO round 1, and the top's sign-off and own checks then failed for want of its layout, as they should. On that machine its parts took 21 minutes for the tile to its views, 17 for the tile's full sign-off (3 jobs, beside the top), 90 for the top to its base GDS and 41 for ECO round 1; with five such rounds and the top's sign-off, about 6 to 7 hours, an estimate from the parts.
+- Known weaknesses: the tile's views give its input constraints as scalars, with no dependence on the transition at the pin, so only flat timing shows what a slow input transition costs inside a tile; mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); the top's register clock arrivals spread over 274 ps at SS (round 5); hold repair needs thousands of buffers (5,571 after the tree of top-cts-13); the choice of an SRAM clock tap is sensitive to placement (top-cts-12); an ECO round takes 40 to 100 minutes by machine, most of it in a detailed route of every signal net, and a route that keeps a marker costs a repair session that routes every net again; why a route that keeps most nets' wires stops on DRT-1231 at pins of untouched cells (top-eco-14 round 1, and the repair session of top-eco-15 round 1's first try) is not known, and routing every net from its guides avoids the stop without explaining it; the two M6 markers at tile 2's edge come from a global-route guide along the tile's edge, which the ECO moves for the markers' nets only, while the global route and the base layout's route keep making them.
 
 ## RTL freeze
 
