@@ -62,7 +62,7 @@ Closed:
 - The top's clock tree keeps every clock sink under its clock gate (`make check-clock-gates-top` passes on each layout), and its layout is equivalent to the synthesised netlist and to the RTL (top-signoff-4).
 - The port skew of clk and the clock slew at the registers, within their bars at every corner (top-signoff-4).
 - The top's supply: the ECO adds the M2-to-M5 via stacks that the grid generator leaves out on rails under the tiles' edges, and the drop fed at the bumps is within its bar.
-- An ECO stage on the routed database (flow/scripts/eco.tcl), one flow variant a round: clock-wire buffers, rail via stacks, port skew, a repeater for each pin over its slew limit, setup and hold repair, incremental global route and a detailed route of every signal net on its guides (markers that outlive it are routed round obstructions in a repair session of its own), extraction in a session of its own.
+- An ECO stage on the routed database (flow/scripts/eco.tcl), one flow variant a round: clock-wire buffers, rail via stacks, port skew, a repeater for each pin over its slew limit, setup and hold repair, incremental global route and a detailed route of every signal net on its guides, round obstructions at the markers that earlier routes left and with those markers' nets' guides moved off the macro's edge (markers that outlive it are routed round obstructions in a repair session of its own, again of every net), extraction in a session of its own.
 - The project's own checks, each seen to fail on bad inputs: floorplan, scan shift simulation, four-state reset simulation, register accesses lost to a clk reset (gate-level, event-driven), flat timing and loop report, Vt mix, utilization and channels, clock arrivals, and clock gates at the top. On top-eco-13 round 5 every one ran; flat timing reports the two misses above.
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
