@@ -190,10 +190,12 @@ top_eco_variant = $(if $(filter 1,$(1)),eco,eco$(1))
 top_eco_marker_reports = $(CURDIR)/$(TOP_REPORTS)/base/5_route_drc.rpt \
   $(foreach k,$(wordlist 2,$(1),x 1 2 3 4),$(CURDIR)/$(TOP_REPORTS)/$(call top_eco_variant,$(k))/eco_round$(k)_drc.rpt)
 # $(call top_eco,VARIANT,ROUND,INPUT VARIANT): a round's session; if its route left markers (it then writes
-# 6_0_eco_roundN_violations.odb and fails), a repair session of its own routes their nets again and ends the round
+# 6_0_eco_roundN_violations.odb and fails), a repair session of its own routes their nets again and ends the round.
+# The repair session keeps the first route's marker report as REPORT.first, which later rounds read
+# (ECO_MARKER_REPORTS), so one left by an earlier run of the round is removed first.
 top_eco_markers = $(TOP_RESULTS)/$(1)/6_0_eco_round$(2)_violations.odb
 top_eco = mkdir -p $(TOP_REPORTS)/$(1) && cp flow/scripts/eco.tcl $(TOP_REPORTS)/$(1)/eco.tcl && \
-  rm -f $(call top_eco_markers,$(1),$(2)) && \
+  rm -f $(call top_eco_markers,$(1),$(2)) $(TOP_REPORTS)/$(1)/eco_round$(2)_drc.rpt.first && \
   { $(call top_eco_run,$(1),$(2),$(3),../$(3)/6_final.odb,6_0_eco) || \
     { test -f $(call top_eco_markers,$(1),$(2)) && \
       $(call top_eco_run,$(1),$(2),$(3),6_0_eco_round$(2)_violations.odb,6_0_eco_repair,ECO_REPAIR_ROUND=$(2)); }; } && \
