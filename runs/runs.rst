@@ -510,6 +510,14 @@ and corner with extracted parasitics.
      -
      - 0
      - 2,087 cells placed, 39,226 nets routed
+   * - top-eco15-r1
+     - sign-off's slack, clocks and electrical on round 1
+     - -44.0
+     -
+     - -28.6 (FF)
+     -
+     -
+     - 6 slew pins, none a tile's
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

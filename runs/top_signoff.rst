@@ -211,3 +211,21 @@ top-gatesim-base14
 Sign-off's gate simulation alone on the base layout of top-final-14 (``--only gatesim -D variant=base -j 2``,
 build/so/top_gatesim_base, 2 minutes, signoff 1.6d): 21 of 22 items, final/test=reset_clk failing as on every run
 before (register 03 reads 00000004 after rst_n with a write requested, expected 00000044). The 'tool:' row stands.
+
+top-eco15-r1
+------------
+
+Sign-off's slack, clocks and electrical checks alone on round 1 of top-eco-15 (``--only slack,clocks,electrical
+-D variant=eco -j 3``, build/so/top_eco15_r1, 8 minutes beside round 2, signoff 1.6d). Its figures equal the
+ECO's own reading of the round:
+
+- setup -44.011 ps at SS (reset_state[2]_reg/QN to u_sequencer.fill_last_column[6]_reg/D; 56 of 10,807
+  endpoints), and -25.8 ps on the output res_valid;
+- hold -21.3 ps at SS, -16.4 ps at TT and -28.6 ps at FF (156 endpoints at FF, g_tile[2].u_tile/out_data[35] to
+  u_result_path.north_data[2][35]_reg/D);
+- slew over 0.32 ns on 6 pins at SS (worst place9206/A, 0.3538 ns), none of them a tile's pin, where round 5 of
+  top-eco-13 had 814 tile pins over;
+- clock slew at TT 121.8 ps on 8 of 3,265 pins (a_write_data[436]_reg/CLK) and port skew of clk 65.6 ps at SS
+  (2 of 683 port registers over).
+
+SIGNOFF FAIL, as expected of a first round: the later rounds repair hold, setup, slew and the clock.
