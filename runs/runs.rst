@@ -518,6 +518,14 @@ and corner with extracted parasitics.
      -
      -
      - 6 slew pins, none a tile's
+   * - top-eco-15 round 2
+     - ECO round 2, route clean in its first session (41 min)
+     - -16.33
+     -
+     - -21.72 (FF)
+     -
+     - 0
+     - 1,069 cells placed, 40,275 nets routed
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

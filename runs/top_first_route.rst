@@ -347,3 +347,15 @@ at 04:58 with none, so no repair session ran; the round, with its extraction and
 minutes. Summary after extraction (the ECO's own reading, sign-off's corners): setup -44.01 ps and hold
 -21.26 ps at SS, hold -28.59 ps at FF, 6 slew pins, clock slew 124.9 ps at SS on 102 pins, port registers from
 -32.3 to +80.0 ps of their mean. Round 2 started at 05:04.
+
+top-eco-15 round 2
+------------------
+
+Round 2 first started at 05:04 and read, as a known marker, the first-route report that round 1's second try had
+left in the round's report folder; it was stopped at 05:15, that report removed, and the recipe now removes such a
+report before a round runs (a002d3b). Run again from 05:16 (12 threads): 21 clock buffers, 2 port registers
+moved, 6 slew repeaters, 1,069 cells placed, 1,938 nets changed and 40,275 signal nets routed from guides round the
+base layout's four obstructions (no guide left to move). The route's passes read 11,813, 1,799, 1,508, 56, 4, 4
+and 0 violations; the round took 41 minutes. Summary after extraction: setup -16.33 ps and hold -15.47 ps at SS,
+hold -21.72 ps at FF, 2 slew pins, clock slew 136.1 ps at SS on 4 pins, port registers from -30.3 to +61.9 ps of
+their mean. Round 3 started at 05:57.
