@@ -526,6 +526,14 @@ and corner with extracted parasitics.
      -
      - 0
      - 1,069 cells placed, 40,275 nets routed
+   * - top-eco15-r2
+     - sign-off's slack, clocks and electrical on round 2
+     - -16.1
+     -
+     - -21.7 (FF)
+     -
+     -
+     - 2 slew pins, none a tile's; port skew met
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

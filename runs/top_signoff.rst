@@ -229,3 +229,17 @@ ECO's own reading of the round:
   (2 of 683 port registers over).
 
 SIGNOFF FAIL, as expected of a first round: the later rounds repair hold, setup, slew and the clock.
+
+top-eco15-r2
+------------
+
+The same checks on round 2 (``-D variant=eco2 -j 3``, build/so/top_eco15_r2, 7 minutes beside round 3), again
+equal to the ECO's reading:
+
+- setup -16.1 ps at SS on 1 endpoint (the input scan_in[51] to g_tile[6].u_tile/scan_in[3], in func mode);
+- hold -15.5 ps at SS, -20.1 ps at TT and -21.7 ps at FF (3 endpoints at FF, a_write_data[430]_reg/QN to
+  a_write_data[428]_reg/SI);
+- slew over 0.32 ns on 2 pins at SS (place7995/A, 0.3253 ns; place7926/A), none a tile's;
+- clock slew at TT 133.9 ps on 2 of 3,265 pins (a_write_data[436]_reg/CLK); port skew of clk within its bar.
+
+SIGNOFF FAIL; rounds 3 to 5 follow.

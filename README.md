@@ -23,7 +23,7 @@ The top is being rebuilt from its placement with the limit, with a buffer of its
 `make signoff` from an empty build folder on a new machine (`make-signoff-1`) rebuilt the tile, signed off again with equal figures (`tile-signoff-5`), and the top to its base GDS in 90 minutes with every figure equal to the earlier build's (`top-final-14`, as `top-final-13`: no overflow, 2 M6 markers at tile 2's edge left to the ECO, setup -8.06 ps in the flow's final report); it stopped in ECO round 1, whose repair session, rerouting the marked net alone, stopped on DRT-1231 at a pin that it had not touched.
 Flat timing of that base layout (`top-final-13-flat`) reads what the tiles' views read (setup -11.3 ps at SS on the top's own load-port paths, hold -22.3 ps at FF ahead of the ECO's hold repair) and +22.3 ps of setup inside every tile: with the limit, no path loses slack inside a tile to a slow transition at its pin.
 Each ECO round now routes every signal net from its guides (36eab7e), round obstructions at the markers that the earlier routes left and with those markers' nets' guides moved off the tile's edge (47c80b3, 398d851), and a repair session, where one is still needed, routes every net too (f3a7e7f).
-So routed, rounds 1 and 2 (`top-eco-15`) were clean in their first sessions, 41 minutes each, and sign-off's slack, clocks and electrical checks on round 1 read what the ECO read (`top-eco15-r1`: setup -44.0 ps, hold -28.6 ps at FF, 6 slew pins and none of them a tile's); rounds 3 to 5 and the sign-off of the result remain (runs/top_first_route.rst).
+So routed, rounds 1 and 2 (`top-eco-15`) were clean in their first sessions, 41 minutes each, and sign-off's slack, clocks and electrical checks on each read what the ECO read (`top-eco15-r1`, `top-eco15-r2`: after round 2, setup -16.1 ps, hold -21.7 ps at FF, 2 slew pins and none of them a tile's, clock slew over its bar on 2 pins); rounds 3 to 5 and the sign-off of the result remain (runs/top_first_route.rst).
 
 Each figure names the run (runs/runs.rst) or check that made it; sign-off's own figures are in runs/signoff.csv. The top's figures below are those of `top-eco-13` round 5 (committed files of a13c295) unless a run says otherwise.
 
@@ -31,7 +31,7 @@ Each figure names the run (runs/runs.rst) or check that made it; sign-off's own 
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | tile +15.4 ps (sign-off, every mode and corner); top +6.7 ps (sign-off, on the tiles' views); **-19.4 ps in flat timing of the whole hierarchy** (b_data[175] into tile 5, through its 1.85 ns input transition) | tile-signoff-2, top-signoff-4, `make flat-timing` |
 | hold | slack >= 0 | tile +8.4 ps; top +6.3 ps at FF (sign-off); **-1.2 ps at FF on 4 endpoints in flat timing** (tile 5's out_data into the result path) | tile-signoff-2, top-signoff-4, `make flat-timing` |
-| transition at every pin | at most 320 ps, the cells' limit | **814 of the tiles' input pins over at SS, worst 1.882 ns** (once the SDC states the limit; no pin of a cell or SRAM over) | top-eco13-r5-limit |
+| transition at every pin | at most 320 ps, the cells' limit | **814 of the tiles' input pins over at SS, worst 1.882 ns** on top-eco-13 round 5 (once the SDC states the limit; no pin of a cell or SRAM over); on the top rebuilt with the limit, **2 pins over after ECO round 2, worst 325.3 ps**, none a tile's | top-eco13-r5-limit, top-eco15-r2 |
 | DRC, LVS, routing | no marker beyond a stock block's | tile passes; top passes (deck on 226 of 1,128 windows) | tile-signoff-2, top-signoff-4 |
 | accumulate loop, each tile instance at SS | slack >= 0 | 248.1 ps in all eight | runs/loop_report.rst |
 | throughput | >= 31.9 complex MACs per cycle | 32.000 | bench run `test=workload` |
