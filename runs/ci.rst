@@ -40,3 +40,6 @@ CI
    * - c58c2d3
      - 9
      - the tile's flow of ``make signoff`` on a new machine (niced)
+   * - db0bfbe
+     - 11
+     - ECO round 3 of the rebuilt top (niced)
