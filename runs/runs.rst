@@ -534,6 +534,14 @@ and corner with extracted parasitics.
      -
      -
      - 2 slew pins, none a tile's; port skew met
+   * - top-eco-15 round 3
+     - ECO round 3, route clean in its first session; ECO's reading after extraction
+     - -0.85
+     -
+     - +7.12 (FF)
+     -
+     - 0
+     - 161 cells placed, 40,431 nets routed
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

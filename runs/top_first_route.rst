@@ -359,3 +359,14 @@ base layout's four obstructions (no guide left to move). The route's passes read
 and 0 violations; the round took 41 minutes. Summary after extraction: setup -16.33 ps and hold -15.47 ps at SS,
 hold -21.72 ps at FF, 2 slew pins, clock slew 136.1 ps at SS on 4 pins, port registers from -30.3 to +61.9 ps of
 their mean. Round 3 started at 05:57.
+
+top-eco-15 round 3
+------------------
+
+From 05:57 (12 threads, beside sign-off's checks on round 2 and a CI run): 6 clock buffers, 8 port registers
+moved, 2 slew repeaters, 161 cells placed, 40,431 signal nets routed from guides round the base layout's four
+obstructions. The route's passes read 12,164, 1,944, 1,488, 45, 3, 3 and 0 violations, and it ended clean at
+about 06:38. Summary after extraction: setup -0.85 ps and hold +14.19 ps at SS, hold +7.12 ps at FF, no slew or
+capacitance pin, clock slew 137.6 ps at SS on 2 pins, port registers from -30.0 to +63.4 ps of their mean. The
+round's final report was still running, and its stamp not yet written, when these figures were read at 06:41;
+rounds 4 and 5 had not run.

@@ -23,7 +23,7 @@ The top is being rebuilt from its placement with the limit, with a buffer of its
 `make signoff` from an empty build folder on a new machine (`make-signoff-1`) rebuilt the tile, signed off again with equal figures (`tile-signoff-5`), and the top to its base GDS in 90 minutes with every figure equal to the earlier build's (`top-final-14`, as `top-final-13`: no overflow, 2 M6 markers at tile 2's edge left to the ECO, setup -8.06 ps in the flow's final report); it stopped in ECO round 1, whose repair session, rerouting the marked net alone, stopped on DRT-1231 at a pin that it had not touched.
 Flat timing of that base layout (`top-final-13-flat`) reads what the tiles' views read (setup -11.3 ps at SS on the top's own load-port paths, hold -22.3 ps at FF ahead of the ECO's hold repair) and +22.3 ps of setup inside every tile: with the limit, no path loses slack inside a tile to a slow transition at its pin.
 Each ECO round now routes every signal net from its guides (36eab7e), round obstructions at the markers that the earlier routes left and with those markers' nets' guides moved off the tile's edge (47c80b3, 398d851), and a repair session, where one is still needed, routes every net too (f3a7e7f).
-So routed, rounds 1 and 2 (`top-eco-15`) were clean in their first sessions, 41 minutes each, and sign-off's slack, clocks and electrical checks on each read what the ECO read (`top-eco15-r1`, `top-eco15-r2`: after round 2, setup -16.1 ps, hold -21.7 ps at FF, 2 slew pins and none of them a tile's, clock slew over its bar on 2 pins); rounds 3 to 5 and the sign-off of the result remain (runs/top_first_route.rst).
+So routed, rounds 1 and 2 (`top-eco-15`) were clean in their first sessions, 41 minutes each, and sign-off's slack, clocks and electrical checks on each read what the ECO read (`top-eco15-r1`, `top-eco15-r2`: after round 2, setup -16.1 ps, hold -21.7 ps at FF, 2 slew pins and none of them a tile's, clock slew over its bar on 2 pins); round 3 routed clean too and read setup -0.85 ps at SS and hold +7.12 ps at FF after its extraction (the ECO's reading); rounds 4 and 5 and the sign-off of the result remain (runs/top_first_route.rst).
 
 Each figure names the run (runs/runs.rst) or check that made it; sign-off's own figures are in runs/signoff.csv. The top's figures below are those of `top-eco-13` round 5 (committed files of a13c295) unless a run says otherwise.
 
@@ -67,7 +67,7 @@ Closed:
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
 
 Open (each miss is a row of signoff/pending with its figure):
-- The top rebuilt with the transition limit: ECO rounds 3 to 5, then the full sign-off and the project's own checks on the result. Until then signoff/ctc_top.toml names a layout (eco5) that the present commit has not built. On the machine of `top-final-14` (12 threads) placement took 5 minutes, the tree 6, global routing 44 (37 of them in its repair), detailed routing 29 and the final report and base GDS 4; ECO round 1 took 41.
+- The top rebuilt with the transition limit: ECO rounds 4 and 5, then the full sign-off and the project's own checks on the result. Until then signoff/ctc_top.toml names a layout (eco5) that the present commit has not built. On the machine of `top-final-14` (12 threads) placement took 5 minutes, the tree 6, global routing 44 (37 of them in its repair), detailed routing 29 and the final report and base GDS 4; ECO round 1 took 41.
 - Transition at the tiles' input pins (ctc_top:electrical): 814 pins over 320 ps at SS on top-eco-13 round 5. On the rebuilt base layout the flow's final report finds 24 pins over, none of them a tile's, and the ECO's first reading 59; sign-off has not judged it yet.
 - Flat timing (ctc_top_flat_setup, ctc_top_flat_hold): setup -19.4 ps at SS through those transitions, and hold -1.2 ps at FF on paths out of a tile, 7.5 ps worse than on the tile's views (top-eco-13 round 5). On the rebuilt base layout, before any ECO round, flat timing equals the views' figures (top-final-13-flat); the ECO now repairs hold to 12 ps.
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on every layout since, last on top-eco-13 round 5 in top-signoff-4, with the same result; `make check-csr-lost` stands in and passes.
