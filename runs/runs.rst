@@ -542,6 +542,22 @@ and corner with extracted parasitics.
      -
      - 0
      - 161 cells placed, 40,431 nets routed
+   * - top-eco-15 round 4
+     - ECO round 4, route clean in its first session; ECO's reading after extraction
+     - +1.90
+     -
+     - +3.68 (FF)
+     -
+     - 0
+     - 24 cells placed, 40,455 nets routed; clock slew 98.1 ps at SS on 2 pins
+   * - top-eco15-r4
+     - sign-off's slack, clocks and electrical on round 4
+     - +3.2
+     -
+     - +3.7
+     -
+     -
+     - slack and electrical pass; clock slew at TT 93.1 ps on 2 pins
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

@@ -369,4 +369,23 @@ obstructions. The route's passes read 12,164, 1,944, 1,488, 45, 3, 3 and 0 viola
 about 06:38. Summary after extraction: setup -0.85 ps and hold +14.19 ps at SS, hold +7.12 ps at FF, no slew or
 capacitance pin, clock slew 137.6 ps at SS on 2 pins, port registers from -30.0 to +63.4 ps of their mean. The
 round's final report was still running, and its stamp not yet written, when these figures were read at 06:41;
-rounds 4 and 5 had not run.
+the stamp was written at 06:39, and the run that went on into round 4 was stopped with the machine's session.
+
+top-eco-15 round 4
+------------------
+
+``make top`` again from 06:52 (commit 2979488, 12 threads), which found round 3's stamp and began at round 4.
+The round's steps read the last extraction: hold repair first (hold at FF from +7.12 to +12.04 ps), then port
+skew (2 late port registers moved up their branch), then clock slew (no copy of a driver added). Its edits placed 24
+cells and changed 48 nets; 40,455 signal nets were routed from guides round the base layout's four obstructions.
+The route's passes read 12,068, 1,961, 1,384, 42, 5, 5 and 0 violations, and it ended clean at 07:22; the round
+took 36 minutes in all. Summary after extraction: setup +1.90 ps and hold +11.73 ps at SS, hold +3.68 ps at FF,
+no slew or capacitance pin, clock slew 98.1 ps at SS on 2 pins of 2 nets, port registers from -29.4 to +34.2 ps
+of their mean.
+
+The two clock pins are those of a_write_data[436]_reg and a_write_data[437]_reg, in the channel between tile 1
+(x up to 209.8 um) and the SRAM of B bank 0 (from x 221.7 um). Round 3's port step had moved them onto the net of
+the tree's fourth level, whose buffer stands at x 131.9 um, on the far side of tile 1; the route then took that
+net round the tile on M2 to M4 (138 um of wire, 60 um of it on M2). Round 4 gave them a copy of that buffer, which
+stands beside it, since the point on the way to them lies over tile 1: the copy's net still crosses 80 um of M4
+(117 um of wire). Round 5's unfold step puts a buffer at such loads instead.

@@ -243,3 +243,17 @@ equal to the ECO's reading:
 - clock slew at TT 133.9 ps on 2 of 3,265 pins (a_write_data[436]_reg/CLK); port skew of clk within its bar.
 
 SIGNOFF FAIL; rounds 3 to 5 follow.
+
+top-eco15-r4
+------------
+
+The same checks on round 4 (``--only slack,clocks,electrical -D variant=eco4 -j 3``, build/so/top_eco15_r4, 7
+minutes beside round 5, signoff 1.6d):
+
+- slack passes, 36 of 36: setup +3.2 ps, hold +3.7 ps (the figures line: setup_slack_ns=0.003228,
+  hold_slack_ns=0.003685);
+- electrical fails only on its pending row ("nothing fails under the pending row ctc_top:electrical");
+- clocks fails on clock slew at TT, 93.1 ps on 2 of 3,265 pins (a_write_data[436]_reg/CLK), in func and shift
+  mode; port skew passes.
+
+SIGNOFF FAIL; round 5 follows.
