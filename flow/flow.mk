@@ -119,6 +119,7 @@ TOP_PLACE_INPUTS = flow/ctc_top/post_global_place.tcl flow/scripts/scan_stitch.t
   flow/scripts/report_placed.tcl
 TOP_CTS_INPUTS = flow/ctc_top/cts_pre.tcl flow/ctc_top/cts_post.tcl flow/ctc_top/clock_trunk.tcl flow/scripts/post_cts.tcl
 TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/ctc_top/eco_settings.tcl
+TOP_VT_INPUTS = flow/scripts/eco_vt.tcl flow/ctc_top/eco_vt_settings.tcl
 
 $(eval $(call flow_hash,ctc_top,netlist,,$$(TOP_NETLIST_INPUTS)))
 $(eval $(call flow_hash,ctc_top,floorplan,netlist,$$(TOP_FLOORPLAN_INPUTS)))
@@ -134,6 +135,7 @@ $(eval $(call flow_hash,ctc_top,eco2,eco,))
 $(eval $(call flow_hash,ctc_top,eco3,eco2,))
 $(eval $(call flow_hash,ctc_top,eco4,eco3,))
 $(eval $(call flow_hash,ctc_top,eco5,eco4,))
+$(eval $(call flow_hash,ctc_top,eco_vt,eco5,$$(TOP_VT_INPUTS)))
 
 $(TOP_STAMPS)/netlist.done: $(TOP_STAMPS)/netlist.hash
 	$(call flow_orfs,ctc_top,do-yosys-canonicalize)
@@ -175,10 +177,11 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 
 # The ECO mends the routed top in rounds, each in a flow variant of its own: round 1 in eco from the base variant's
 # final database and parasitics, round N in ecoN from round N-1's. ORFS's final report (which extracts the round's
-# layout) runs in each; the GDS only in the last, whose 6_final.* is the top's layout (TOP_FINAL).
+# layout) runs in each, and the GDS in the last. A closing Vt swap (flow/scripts/eco_vt.tcl, flow variant eco_vt)
+# follows the last round; its 6_final.* is the top's layout (TOP_FINAL).
 TOP_RESULTS := build/ctc_top/results/asap7/ctc_top
 TOP_REPORTS := build/ctc_top/reports/asap7/ctc_top
-TOP_FINAL := $(TOP_RESULTS)/eco5
+TOP_FINAL := $(TOP_RESULTS)/eco_vt
 # $(call top_eco_run,VARIANT,ROUND,INPUT VARIANT,DATABASE,LOG STEM,MORE SETTINGS)
 top_eco_run = $(call flow_orfs,ctc_top,run FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/$(TOP_REPORTS)/$(1)/eco.tcl \
     RUN_LOG_NAME_STEM=$(5) ECO_IN=$(4) ECO_IN_SDC=../$(3)/6_final.sdc ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/$(3)/6_final.spef \
@@ -222,6 +225,18 @@ $(TOP_STAMPS)/eco5.done: $(TOP_STAMPS)/eco5.hash $(TOP_STAMPS)/eco4.done
 	$(call flow_orfs,ctc_top,FLOW_VARIANT=eco5 do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
 	@touch $@
 
+# The closing Vt swap changes masters only, so it needs no route: its session writes 6_1_fill.odb, and ORFS's final
+# report (which extracts the layout again) and the GDS follow.
+$(TOP_STAMPS)/eco_vt.done: $(TOP_STAMPS)/eco_vt.hash $(TOP_STAMPS)/eco5.done
+	mkdir -p $(TOP_REPORTS)/eco_vt
+	$(call flow_orfs,ctc_top,run FLOW_VARIANT=eco_vt RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_vt ECO_IN=../eco5/6_final.odb ECO_IN_SDC=../eco5/6_final.sdc \
+	  ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/eco5/6_final.spef ECO_VT_SETTINGS=$(CURDIR)/flow/ctc_top/eco_vt_settings.tcl \
+	  ECO_SUMMARY=$(CURDIR)/$(TOP_REPORTS)/eco_vt/eco_vt_summary.txt)
+	$(call flow_orfs,ctc_top,FLOW_VARIANT=eco_vt do-6_final.sdc do-6_report)
+	$(call flow_orfs,ctc_top,FLOW_VARIANT=eco_vt do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
+	@touch $@
+
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top
 top-synth: $(TOP_STAMPS)/netlist.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
@@ -230,7 +245,7 @@ top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
-top: $(TOP_STAMPS)/eco5.done
+top: $(TOP_STAMPS)/eco_vt.done
 
 # CHECKS
 # A placed level's constraints in every mode, and its placement, macros and supplies: $(call flow_check,LEVEL,MODE,SDC)

@@ -4,9 +4,10 @@ design = "designs/ctc_top.json"
 # The top holds eight tile netlists under its own, and its tools take several times a block's.
 patience = 3
 
-# The layout is the last ECO round's flow variant (eco5); -D variant=NAME judges another one while working.
+# The layout is the flow variant of the closing Vt swap after the ECO's last round (eco_vt); -D variant=NAME judges
+# another one while working.
 [vars]
-variant = "eco5"
+variant = "eco_vt"
 
 [files]
 synth = "build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v"

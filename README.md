@@ -91,13 +91,13 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scri
 | `make signoff` | both levels to GDS, the full sign-off of both, and every check of the project's own (checks/signoff.sh) |
 | `make cases` | regenerates tests/cases/ from model/gen_cases.py |
 | `make tile`, `make tile-abstract` | the tile's flow to GDS, and its abstract (one session a corner) |
-| `make top-place`, `make top-final`, `make top` | the top's flow to placement, to its first GDS (flow variant base), and through the ECO stage's five rounds (flow/scripts/eco.tcl, flow variants eco to eco5) to the GDS that sign-off judges (eco5) |
+| `make top-place`, `make top-final`, `make top` | the top's flow to placement, to its first GDS (flow variant base), and through the ECO stage's five rounds (flow/scripts/eco.tcl, flow variants eco to eco5) and its closing Vt swap (flow/scripts/eco_vt.tcl) to the GDS that sign-off judges (eco_vt) |
 | `make bumps` | regenerates signoff/ctc_top.bumps.toml, the top's supply feed points, from its power grid |
 | `make check-scan-tile`, `make check-scan-top` | scan shift simulation through every chain of a level's final netlist |
 | `make check-xcheck` | four-state Icarus simulation of the top from reset |
 | `make check-csr-lost`, `make check-csr-lost-fails` | event-driven gate-level simulation (Icarus) of the top's final netlist: register accesses lost to a reset of the clk domain; and its bad input |
 | `make flat-timing`, `make loop-report` | flat timing of the whole hierarchy, and the accumulate-loop slack of each tile instance |
 | `make layout-figures-tile`, `make clock-tree-top` and the like | Vt mix, utilization, channels and clock arrivals of a level |
-| `signoff run signoff/ctc_top.toml` | the sign-off of a level; `-D variant=eco2` judges the top's layout of another flow variant (the default is eco5) |
+| `signoff run signoff/ctc_top.toml` | the sign-off of a level; `-D variant=eco2` judges the top's layout of another flow variant (the default is eco_vt) |
 
 Builds go to `build/`, which may be a link to a cache folder outside the checkout.
