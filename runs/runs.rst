@@ -558,6 +558,30 @@ and corner with extracted parasitics.
      -
      -
      - slack and electrical pass; clock slew at TT 93.1 ps on 2 pins
+   * - top-eco-15 round 5
+     - ECO round 5 and GDS, route clean in its first session; ECO's reading after extraction, against a stale reference pin
+     - -41.69
+     - -8,661
+     - -14.43 (FF)
+     -
+     - 0
+     - 51 cells placed, 40,504 nets routed; clock slew 47.6 ps, none over
+   * - top-eco15-r5
+     - sign-off's slack, clocks and electrical on round 5
+     - -0.87
+     -
+     - +8.87
+     -
+     -
+     - only res_valid misses; electrical and clocks pass
+   * - top-eco-15 Vt swap
+     - closing Vt swap (eco_vt) and GDS; the stage's reading
+     - +6.73
+     - 0
+     - +8.87 (FF)
+     -
+     -
+     - 23 cells to SLVT, no route
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

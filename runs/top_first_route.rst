@@ -389,3 +389,40 @@ the tree's fourth level, whose buffer stands at x 131.9 um, on the far side of t
 net round the tile on M2 to M4 (138 um of wire, 60 um of it on M2). Round 4 gave them a copy of that buffer, which
 stands beside it, since the point on the way to them lies over tile 1: the copy's net still crosses 80 um of M4
 (117 um of wire). Round 5's unfold step puts a buffer at such loads instead.
+
+top-eco-15 round 5
+------------------
+
+From 07:28 (12 threads, beside sign-off's checks on round 4): the two copies unfolded into buffers at their loads,
+no slew pin, hold repair last (hold at FF +12.06 ps in the ECO's estimate), 51 cells placed, 98 nets changed and
+40,504 signal nets routed from guides round the base layout's four obstructions. The route's passes read 12,009,
+1,847, 1,264, 41, 2, 2 and 0 violations, and it ended clean at about 07:58; the round, its final report and the
+GDS ended at 08:05 (73 minutes for rounds 4 and 5). The ECO's reading after extraction: setup -41.69 ps and hold
++13.17 ps at SS, hold -14.43 ps at FF, no slew or capacitance pin, clock slew 47.6 ps at SS with no pin over,
+port registers from -30.2 to +55.9 ps of their mean. The flow's final report read the same setup (TNS -8,661 ps).
+
+Those setup and hold figures are those of the port budgets' reference pin, not of the layout. The SDC's
+at_mean_arrival picks the clock pin whose arrival is nearest the mean when the SDC is read, at the round's start:
+there a_write_data[437]_reg/CLK. The unfold step then put a buffer in front of that register, whose clock came
+about 40 ps later, and every port's budget with it: the worst path, ld_data[228] into
+u_load_port.entry_data[0][228]_reg, starts 765 ps after that pin. Read afresh on the final database, where the
+mean picks a_write_data[110]_reg/CLK, the same layout and parasitics give setup -1.59 ps at SS and hold +8.87 ps at
+FF (the closing Vt swap's first reading, below), and sign-off's own extraction -0.87 ps and +8.87 ps
+(top-eco15-r5).
+
+top-eco-15 Vt swap
+------------------
+
+The one path left short was reset_state[2]_reg to the output res_valid, through u_result_path.u_port_decode and
+three repeaters on a long net. A closing stage after round 5 (flow/scripts/eco_vt.tcl, flow variant eco_vt,
+a170bb1) constrains the last round's database afresh, and swaps the logic cells of every path under 5 ps at SS
+to their SLVT twins, whose outline and pins it checks to be the same, so that no wire changes and no route
+runs; a swapped cell left with less than 8 ps of hold at its output, and less than before, would go back.
+Two tries first failed: one read the margin in seconds where the session's unit is the picosecond (a margin of
+zero, 6 cells swapped, setup +1.49 ps), and one stopped with SIGABRT on a path whose timing graph an earlier
+swap had changed; the stage now gathers the cells of every path before it swaps any.
+
+``make top`` from 08:25 (12 threads; the stage, its final report and the GDS took 8 minutes): 6 paths under
+5 ps, 23 cells swapped in one pass (a second found none), none swapped back. The stage's reading: setup from
+-1.59 to +6.73 ps at SS, hold +13.17 ps at SS and +8.87 ps at FF unchanged, no slew or capacitance pin. The flow's
+final report on eco_vt reads WNS and TNS 0.

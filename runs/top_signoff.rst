@@ -257,3 +257,17 @@ minutes beside round 5, signoff 1.6d):
   mode; port skew passes.
 
 SIGNOFF FAIL; round 5 follows.
+
+top-eco15-r5
+------------
+
+The same checks on round 5 (``--only slack,clocks,electrical -D variant=eco5 -j 8``, build/so/top_eco15_r5, 4
+minutes, signoff 1.6d):
+
+- slack fails on one item, output setup at SS in func mode: -0.87 ps on 1 of 171 endpoints, reset_state[2]_reg/QN
+  to res_valid (its clock 636 ps late through six port buffers; the port budget's reference pin
+  a_write_data[110]_reg/CLK); every other timing item passes, hold +8.87 ps at worst;
+- electrical fails only on its pending row, as on round 4;
+- clocks passes, 16 of 16.
+
+SIGNOFF FAIL; the closing Vt swap (eco_vt) follows.
