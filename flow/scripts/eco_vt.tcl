@@ -1,7 +1,8 @@
 # Closing Vt swap on the routed top, a stage of its own after the ECO's last round (flow/scripts/eco.tcl).
 # It reads the last round's final database and the parasitics of its final report, constrains it afresh from the
 # functional-mode SDC (the port budgets' reference pin is then chosen on this tree, as sign-off chooses it), and
-# swaps the logic cells of each path still short of eco_vt_setup_margin at the slow corner to their SLVT twins.
+# swaps the logic cells of each path still short of eco_vt_setup_margin at the slow corner to their SLVT twins, and
+# of each path into a tile's input pin short of eco_vt_tile_pin_margin.
 # A twin has the same outline and pins (checked here), so no wire changes and no route runs: the swap needs only the
 # final report and a new GDS. A swapped cell whose output then has less hold slack than eco_vt_hold_floor at any
 # corner, and less than before, is swapped back. Clock-tree cells, sequential cells and macros are never swapped.
@@ -93,11 +94,20 @@ proc vt_hold_slacks {inst} {
 }
 
 vt_report before
+# The tiles' input pins: the tiles' views give their constraints as scalars, whatever the transition at the pin
+set tile_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $eco_vt_tile_master" *] \
+  -filter "direction == input"]
+puts $summary "tile_input_pins [llength $tile_pins]"
 set swapped [dict create]
 set block [ord::get_db_block]
 for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
   set ends [find_timing_paths -path_delay max -scenes slow -group_path_count $eco_vt_paths -endpoint_path_count 1 \
     -slack_max $eco_vt_setup_margin -sort_by_slack]
+  # Paths into a tile's input pins count as short under the larger margin eco_vt_tile_pin_margin
+  if {[llength $tile_pins] > 0} {
+    lappend ends {*}[find_timing_paths -path_delay max -scenes slow -to $tile_pins -group_path_count $eco_vt_paths \
+      -endpoint_path_count 1 -slack_max $eco_vt_tile_pin_margin -sort_by_slack]
+  }
   # The paths' cells are gathered before any swap, since a swap invalidates the timing graph that the paths point into
   set insts {}
   foreach end $ends {
