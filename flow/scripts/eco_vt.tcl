@@ -93,22 +93,8 @@ proc vt_hold_slacks {inst} {
   return $slacks
 }
 
-vt_report before
-# The tiles' input pins: the tiles' views give their constraints as scalars, whatever the transition at the pin
-set tile_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $eco_vt_tile_master" *] \
-  -filter "direction == input"]
-puts $summary "tile_input_pins [llength $tile_pins]"
-set swapped [dict create]
-set block [ord::get_db_block]
-for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
-  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count $eco_vt_paths -endpoint_path_count 1 \
-    -slack_max $eco_vt_setup_margin -sort_by_slack]
-  # Paths into a tile's input pins count as short under the larger margin eco_vt_tile_pin_margin
-  if {[llength $tile_pins] > 0} {
-    lappend ends {*}[find_timing_paths -path_delay max -scenes slow -to $tile_pins -group_path_count $eco_vt_paths \
-      -endpoint_path_count 1 -slack_max $eco_vt_tile_pin_margin -sort_by_slack]
-  }
-  # The paths' cells are gathered before any swap, since a swap invalidates the timing graph that the paths point into
+# The cells of the given paths, in path order
+proc vt_path_insts {ends} {
   set insts {}
   foreach end $ends {
     foreach point [get_property $end points] {
@@ -117,6 +103,30 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
         lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       }
     }
+  }
+  return $insts
+}
+
+vt_report before
+# The tiles' input pins: the tiles' views give their constraints as scalars, whatever the transition at the pin
+set tile_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $eco_vt_tile_master" *] \
+  -filter "direction == input"]
+puts $summary "tile_input_pins [llength $tile_pins]"
+set swapped [dict create]
+set block [ord::get_db_block]
+for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
+  # A search frees the paths of the one before, and a swap invalidates the timing graph that they point into, so
+  # each search's cells are gathered at once, before the next search and any swap
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count $eco_vt_paths -endpoint_path_count 1 \
+    -slack_max $eco_vt_setup_margin -sort_by_slack]
+  set short [llength $ends]
+  set insts [vt_path_insts $ends]
+  # Paths into a tile's input pins count as short under the larger margin eco_vt_tile_pin_margin
+  if {[llength $tile_pins] > 0} {
+    set ends [find_timing_paths -path_delay max -scenes slow -to $tile_pins -group_path_count $eco_vt_paths \
+      -endpoint_path_count 1 -slack_max $eco_vt_tile_pin_margin -sort_by_slack]
+    incr short [llength $ends]
+    lappend insts {*}[vt_path_insts $ends]
   }
   # Each cell's hold slack is read before the pass swaps any
   set todo [dict create]
@@ -137,7 +147,7 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
     $inst swapMaster $twin
     incr added
   }
-  puts $summary "pass$pass paths_short [llength $ends]"
+  puts $summary "pass$pass paths_short $short"
   puts $summary "pass$pass cells_swapped $added"
   flush $summary
   if {$added == 0} {
