@@ -582,6 +582,22 @@ and corner with extracted parasitics.
      -
      -
      - 23 cells to SLVT, no route
+   * - top-signoff-5
+     - full sign-off of the first Vt swap's layout: every check passes but the gatesim 'tool:' item (SIGNOFF OPEN)
+     - +6.0
+     - 0
+     - +8.9
+     -
+     - pass
+     - 4,450.0 um2 cells; flat timing: setup -16.4 ps (scan_in[38] into tile 4), hold +1.4 ps
+   * - top-eco-15 Vt swap, tile pins
+     - closing Vt swap also on paths into the tiles' input pins under 50 ps; flat timing of the result
+     - +0.1 (flat)
+     - 0
+     - +1.4 (flat, FF)
+     -
+     -
+     - 25 cells to SLVT, no route
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

@@ -425,4 +425,23 @@ swap had changed; the stage now gathers the cells of every path before it swaps 
 ``make top`` from 08:25 (12 threads; the stage, its final report and the GDS took 8 minutes): 6 paths under
 5 ps, 23 cells swapped in one pass (a second found none), none swapped back. The stage's reading: setup from
 -1.59 to +6.73 ps at SS, hold +13.17 ps at SS and +8.87 ps at FF unchanged, no slew or capacitance pin. The flow's
-final report on eco_vt reads WNS and TNS 0.
+final report on eco_vt reads WNS and TNS 0. Sign-off's full run on this layout is top-signoff-5 (runs/top_signoff.rst).
+
+top-eco-15 Vt swap, with the tiles' input pins
+----------------------------------------------
+
+Flat timing of that layout missed setup by 16.4 ps at SS in func mode, from scan_in[38] to
+g_tile[4].u_tile/u_real_accumulate/cycle_sum[33]_reg/SI, where a session with the tiles' views read +26.3 ps to the
+tile's pin scan_in[6]: the net from the port's buffer wire2275 to place9302 reaches the repeater with a 299 ps
+transition, place9302 hands the tile's pin 156 ps, and the tile's view, whose constraint at the pin is a scalar,
+does not see what that costs the tile's input hold buffers (42.7 ps in all). From 82a776d the stage also takes
+every path into one of the tiles' 2,808 input pins under 50 ps at SS (eco_vt_tile_pin_margin). Its first run
+stopped with SIGSEGV: the second path search had freed the paths of the first before their cells were read;
+from 2d50f49 each search's cells are gathered at once.
+
+``make top`` from 09:26 (12 threads, 8 minutes): 7 paths short in the first pass (the 6 of before and the tile
+path), 25 cells swapped (wire2275 and place9302 the two new ones); the second pass found the tile path still under
+its margin, with no cell left to swap, and none went back for hold. The stage's reading is unchanged (setup +6.73
+ps at SS, hold +8.87 ps at FF), since the tile path was not the worst. Flat timing of the result (``make
+flat-timing``, 12 minutes) meets every mode and corner: setup +0.1 ps at SS in func mode on the same path, hold
++1.4 ps at FF (g_tile[7].u_tile/out_data[42]_reg to u_result_path.south_data[3][42]_reg); runs/flat_timing.rst.

@@ -271,3 +271,35 @@ minutes, signoff 1.6d):
 - clocks passes, 16 of 16.
 
 SIGNOFF FAIL; the closing Vt swap (eco_vt) follows.
+
+top-signoff-5
+=============
+
+``signoff run signoff/ctc_top.toml -j 8 --record --out build/so/top_full_vt`` (signoff 1.6d), at commit a170bb1,
+on the first closing Vt swap's layout (top-eco-15 Vt swap, flow variant eco_vt). It took 26 minutes (08:46 to
+09:12), 26 of them in the rule deck, beside the project's own checks.
+
+::
+
+   PASS  lock, size, placement, structure, design, equiv, parasitics, electrical, corners, crossings,
+         grid, bench (15 of 15), power (128.0 mW at TT on the workload), clocks, constrained,
+         exceptions, sdc (23 of 23), coverage (99.1% lines, 98.5% branches), macros, lvs, routing, rtl
+   PASS  slack        36 of 36: setup +6.0 ps at SS, hold +8.9 ps at FF
+   PASS  ir           drop 1.40% on VDD, 1.61% on VSS (at most 2.2%)
+   PASS  mutants      28 of 30 (93.3%) and 19 of 20 control (95%); survivors 15, 24 and 91
+   PASS  drc          3 of 3 (deck on 226 of 1,128 windows)
+   PASS  levels, goals
+   OPEN  gatesim      21 of 22: final/test=reset_clk, the 'tool:' row, failing as before
+   SIGNOFF OPEN ctc_top (not signed off): 28 passed; open: gatesim
+
+Clock slew at TT 43.4 ps (u_result_path.north_data[2][12]_reg/CLK, bar 60); port skew of clk 45.5 ps at SS, 35.8
+at TT, 31.7 at FF (bar 58.8). Its figures are in runs/signoff.csv (f51c382: cell area 4,450.0 um2, wire 528,579
+um, setup +0.006004 ns, hold +0.00887 ns).
+
+The project's own checks on the same layout (build/own_vt, one after the other beside the sign-off run) all ran
+and passed their own tests: scan shift (72 chains, 22,737 flops, 74 to 456 a chain), four-state reset, register
+accesses lost to a clk reset (3 of 3), layout figures (SLVT 1.13% of logic cells, every macro gap at most 11.88
+um), clock arrivals, clock gates, floorplans and the loop report (248.1 ps in every tile). Flat timing read setup
+-16.4 ps at SS in func mode on one endpoint, scan_in[38] to g_tile[4].u_tile/u_real_accumulate/cycle_sum[33]_reg/SI
+(+26.3 ps to the tile's pin on the views), and hold +1.4 ps at FF: the stage was widened to the tiles' input pins
+(top-eco-15 Vt swap, with the tiles' input pins, in runs/top_first_route.rst), and the layout judged again.

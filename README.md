@@ -7,8 +7,8 @@ The array sustains 32 complex MACs per cycle within a job for K of 64 or more.
 
 ![ctc_top, routed](doc/images/ctc_top.png)
 
-The top above is 466.6 x 233.3 um as routed and mended in run `top-eco-13` round 5 (flow variant eco5, from the committed files of a13c295; placed: doc/images/ctc_top_placed.png, run `top-final-11`'s placement): two rows of four tiles, the lower row mirrored, each A SRAM beside its tile, the B banks in the centre column and the result FIFO at the east end.
-The routed tile (76.8 x 77.0 um, M1 to M6, run `tile-route-2`) is in doc/images/ctc_tile.png. The pictures are drawn by doc/images/draw.tcl (`make pictures`).
+The top above is 466.6 x 233.3 um as routed, mended by five ECO rounds and closed by a Vt swap in run `top-eco-15` (flow variant eco_vt, from the committed files of 2d50f49; placed: doc/images/ctc_top_placed.png, run `top-final-14`'s placement): two rows of four tiles, the lower row mirrored, each A SRAM beside its tile, the B banks in the centre column and the result FIFO at the east end.
+The routed tile (76.8 x 77.0 um, M1 to M6, rebuilt by `make-signoff-1`, whose figures equal those of `tile-route-2`) is in doc/images/ctc_tile.png. The pictures are drawn by doc/images/draw.tcl (`make pictures`).
 
 ## Status
 
