@@ -598,6 +598,14 @@ and corner with extracted parasitics.
      -
      -
      - 25 cells to SLVT, no route
+   * - top-signoff-6
+     - full sign-off of the top's layout (eco_vt at 2d50f49): every check passes but the gatesim 'tool:' item (SIGNOFF OPEN)
+     - +6.0
+     - 0
+     - +8.9
+     -
+     - pass
+     - 4,450.0 um2 cells, wire 528,579 um; flat timing met (setup +0.1 ps, hold +1.4 ps)
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

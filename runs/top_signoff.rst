@@ -303,3 +303,44 @@ um), clock arrivals, clock gates, floorplans and the loop report (248.1 ps in ev
 -16.4 ps at SS in func mode on one endpoint, scan_in[38] to g_tile[4].u_tile/u_real_accumulate/cycle_sum[33]_reg/SI
 (+26.3 ps to the tile's pin on the views), and hold +1.4 ps at FF: the stage was widened to the tiles' input pins
 (top-eco-15 Vt swap, with the tiles' input pins, in runs/top_first_route.rst), and the layout judged again.
+
+top-signoff-6
+=============
+
+``signoff run signoff/ctc_top.toml -j 8 --record --out build/so/top_full_vt2`` (signoff 1.6d), at commit 2d50f49,
+on the Vt swap's layout with the tiles' input pins (flow variant eco_vt), the layout that the configuration names.
+It took 28 minutes (09:47 to 10:15), 28 of them in the rule deck, beside the project's own checks.
+
+::
+
+   PASS  lock, placement, size, structure, design, equiv, parasitics, electrical, corners, crossings,
+         bench (15 of 15), grid, power (128.0 mW at TT on the workload), clocks, constrained,
+         exceptions, sdc (23 of 23), coverage (99.1% lines, 98.5% branches), macros, lvs, rtl, routing
+   PASS  slack        36 of 36: setup +6.0 ps at SS, hold +8.9 ps at FF
+   PASS  ir           drop 1.40% on VDD, 1.61% on VSS (at most 2.2%)
+   PASS  mutants      28 of 30 (93.3%) and 19 of 20 control (95%); survivors 15, 24 and 91
+   PASS  drc          3 of 3 (deck on 226 of 1,128 windows)
+   PASS  levels, goals
+   OPEN  gatesim      21 of 22: final/test=reset_clk, the 'tool:' row, failing as before
+   SIGNOFF OPEN ctc_top (not signed off): 28 passed; open: gatesim
+
+Every figure equals top-signoff-5's to the digits that it prints, and runs/signoff.csv was written with the same
+values: the two further swapped cells lie on a path that sign-off's worst paths do not reach. Clock slew at TT
+43.4 ps (bar 60); port skew of clk 45.5 ps at SS, 35.8 at TT, 31.7 at FF (bar 58.8).
+
+The project's own checks on the same layout (build/own_vt, one after the other beside the sign-off run) all ran
+and passed their own tests:
+
+- scan shift: 72 chains, 22,737 flops, 74 to 456 a chain, every chain shifts; its bad inputs fail;
+- four-state reset and register accesses lost to a clk reset (3 of 3, event-driven, on eco_vt's netlist);
+- flat timing (runs/flat_timing.rst): every mode and corner met, setup +0.1 ps at SS in func mode (scan_in[38] into
+  tile 4), hold +1.4 ps at FF (tile 7's out_data into the result path); the loop report 248.1 ps in every tile;
+- layout figures: SLVT 1.14% of logic cells, utilization 10.89% of the free core, every macro gap at most
+  11.88 um;
+- clock arrivals at SS: top registers 442.5 to 772.2 ps (mean 587.6), SRAM clock pins 488.7 to 727.6 ps, and each
+  tile's latest register 47.2 to 72.4 ps ahead of the top registers' mean (top-eco-13: -23.6 to +11.6 ps), since the
+  ECO's clock and port buffers made the top's registers later while the tiles' taps stayed;
+- clock gates keep every sink under its branch head; the floorplan checks and their bad inputs.
+
+signoff/pending now holds the gatesim 'tool:' row alone: the electrical row (passed on rounds 4 and 5 and here)
+and the two flat-timing rows (met here) are removed.
