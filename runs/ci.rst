@@ -43,3 +43,6 @@ CI
    * - db0bfbe
      - 11
      - ECO round 3 of the rebuilt top (niced)
+   * - c0d434b
+     - 9
+     -
