@@ -887,13 +887,13 @@ from the synthesis of the top's frozen RTL (top-synth-3), in this project's ORFS
    * - ctc_tile
      - 25,000
      - 27,455 (2,434 flops)
-     - 50,000
-     - 75,000
+     - 25,000
+     - 37,500
    * - ctc_top, own cells
      - 14,000
      - 19,390 (3,265 flops), top-synth-3
-     - 28,000
-     - 42,000
+     - 19,000
+     - 28,500
    * - whole block
      - 214,000
      - about 239,000
@@ -901,7 +901,7 @@ from the synthesis of the top's frozen RTL (top-synth-3), in this project's ORFS
      -
 
 The sign-off plan is the count in the specification's limits, and sign-off allows 1.5 times
-it.
+it. The top's plan is its synthesis at LANES = 4.
 The tile has 26,431 cells once placed, since the buffers that ABC left are removed before
 its outline is sized.
 The top's own logic is 39% over the first estimate. The eight B pre-sum circuits of the
@@ -914,11 +914,11 @@ feeder take about 4,900 of its cells.
    * - item
      - size
    * - tile
-     - 76.8 x 77.0 um (5,909 um2), 3,377 um2 of cells, 58.5% utilization once placed
+     - 76.8 x 77.0 um (5,909 um2, limit 5,950 um2), 3,377 um2 of cells, 58.5% utilization once placed
    * - SRAMs
      - 10 x 1,404 um2 and 702 um2, 14,750 um2 in all
    * - top die
-     - 466.6 x 233.3 um (0.109 mm2)
+     - 466.6 x 233.3 um (108,873 um2, limit 109,000 um2)
 
 .. list-table:: Power
    :header-rows: 1

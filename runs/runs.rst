@@ -606,6 +606,14 @@ and corner with extracted parasitics.
      -
      - pass
      - 4,450.0 um2 cells, wire 528,579 um; flat timing met (setup +0.1 ps, hold +1.4 ps)
+   * - tile-limits-1, top-limits-1
+     - lock, size and goals on the new limits (tile 25,000 cells, die at most 5,950 um2; top 19,000, die at most 109,000 um2)
+     -
+     -
+     -
+     -
+     -
+     - pass: tile 26,834 cells, 5,909.3 um2 die; top 19,148 cells, 108,872.7 um2 die
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

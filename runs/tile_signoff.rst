@@ -106,3 +106,20 @@ threads), and its full ``signoff run signoff/ctc_tile.toml -j 3`` (build/signoff
 17 minutes beside the top's floorplan, placement and tree. SIGNOFF PASS, 27 checks passed, gate simulation 22 of 22
 among them. Every figure equals tile-signoff-2's: setup +15.357 ps, hold +8.375 ps, 26,834 synthesised cells,
 95,656 um of wire, 7.5134 mW.
+
+
+tile-limits-1
+=============
+
+The specification's limits changed: the tile's planned size is now 25,000 cells (sign-off allows 1.5 times it,
+37,500), and its die area is a goal of at most 5,950 um2. ``signoff run signoff/ctc_tile.toml --only
+lock,size,placement,goals`` on the signed-off layout (placement is needed for the die area figure; goals alone
+reported "this run measured no figure die_area_um2"):
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   figures: synth_cells=26834 die_area_um2=5909.3 core_area_um2=5822 cell_area_um2=3644.6

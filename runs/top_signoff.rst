@@ -344,3 +344,23 @@ and passed their own tests:
 
 signoff/pending now holds the gatesim 'tool:' row alone: the electrical row (passed on rounds 4 and 5 and here)
 and the two flat-timing rows (met here) are removed.
+
+
+top-limits-1
+============
+
+The specification's limits changed: the top's planned size is now 19,000 own cells, its synthesis at LANES = 4
+(sign-off allows 1.5 times it, 28,500), and its die area is a goal of at most 109,000 um2. ``signoff run
+signoff/ctc_top.toml --only lock,size,design,bench,placement,goals`` on the eco_vt layout (bench and placement give
+the goals' figures bench_macs_per_cycle and die_area_um2):
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed (cells inside ctc_tile are not counted)
+   PASS  design, placement (4 of 4), bench (15 of 15)
+   PASS  goals        2 of 2 items passed
+   figures: bench_macs_per_cycle=32 synth_cells=19148 die_area_um2=1.0887e+05 core_area_um2=1.0846e+05
+
+The top's 19,148 synthesised cells are 0.8% over the plan; the final layout's 38,385 logic cells are not what the
+size check counts.

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 25000
 
 [limits]
 ir_drop_pct = 0.8
@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 5950

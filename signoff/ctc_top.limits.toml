@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 19000
 
 [limits]
 ir_drop_pct = 2.2
@@ -52,3 +52,7 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 31.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 109000

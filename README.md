@@ -31,10 +31,10 @@ Each figure names the run (runs/runs.rst) or check that made it; sign-off's own 
 | DRC, LVS, routing | no marker beyond a stock block's | tile passes; top passes (deck on 226 of 1,128 windows) | tile-signoff-2, top-signoff-6 |
 | accumulate loop, each tile instance at SS | slack >= 0 | 248.1 ps in all eight | runs/loop_report.rst |
 | throughput | >= 31.9 complex MACs per cycle | 32.000 | bench run `test=workload` |
-| tile cells | 50,000 planned, at most 75,000 | 26,834 in the final synthesis, 27,455 in the first | tile-signoff-2, tile-synth-1 |
-| top's own cells | 28,000 planned, at most 42,000 | 19,148 after synthesis; 38,385 logic cells (4,450.0 um2) in the final layout, most of the growth timing and hold repair buffers and the ECO's clock and port buffers | top-signoff-6, `make layout-figures-top` |
-| tile outline | near square, at most 84 um tall, 58% start | 76.776 x 76.968 um, 58.5% at the floorplan, 63.1% routed | `make check-floorplan-tile`, `make layout-figures-tile` |
-| top outline | about 2:1, channel at most 12 um | 466.6 x 233.3 um (2.00), every macro gap at most 11.88 um | `make layout-figures-top` |
+| tile cells | 25,000 planned, at most 37,500 | 26,834 in the final synthesis, 27,455 in the first | tile-signoff-2, tile-synth-1, tile-limits-1 |
+| top's own cells | 19,000 planned (its synthesis at LANES = 4), at most 28,500 | 19,148 after synthesis; 38,385 logic cells (4,450.0 um2) in the final layout, most of the growth timing and hold repair buffers and the ECO's clock and port buffers | top-signoff-6, top-limits-1, `make layout-figures-top` |
+| tile outline | near square, at most 84 um tall, 58% start, die at most 5,950 um2 | 76.776 x 76.968 um (5,909.3 um2), 58.5% at the floorplan, 63.1% routed | `make check-floorplan-tile`, `make layout-figures-tile`, tile-limits-1 |
+| top outline | about 2:1, channel at most 12 um, die at most 109,000 um2 | 466.6 x 233.3 um (108,872.7 um2, 2.00), every macro gap at most 11.88 um | `make layout-figures-top`, top-limits-1 |
 | SLVT share | at most 32% of cells | tile 0.23%, top 1.14% of logic cells | `make layout-figures-tile`, `make layout-figures-top` |
 | scan chains | at most 500 flops, one clock each | tile 8 chains of 299 to 305; top 72 chains of 74 to 456 (22,737 flops, chain 71 on cfg_clk); every chain shifts in simulation | `make check-scan-tile`, `make check-scan-top` |
 | clock tree | tiles tapped early by their insertion delay | tile registers 206.7 to 243.2 ps at SS; top registers 442.5 to 772.2 ps at SS (mean 587.6), each tile's latest register 47.2 to 72.4 ps ahead of the top registers' mean; clock slew at TT 43.4 ps (bar 60) | `make clock-tree-tile`, `make clock-tree-top`, top-signoff-6 |
