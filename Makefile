@@ -13,6 +13,8 @@ include checks/scan.mk
 include checks/layout.mk
 include checks/flat.mk
 include checks/csrlost.mk
+include checks/assertions.mk
+include checks/views.mk
 
 ci:
 	PYTHON=$(PYTHON) checks/ci.sh

@@ -24,6 +24,8 @@ function_checks() {
   step cases-unchanged cases_unchanged
   step check-xcheck make --no-print-directory check-xcheck
   step check-xcheck-fails make --no-print-directory check-xcheck-fails
+  step assertions make --no-print-directory check-assertions
+  step assertions-fails make --no-print-directory check-assertions-fails
   step signoff-top-function signoff run signoff/ctc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_top_function
   step signoff-tile-function signoff run signoff/ctc_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/so_tile_function
 }
@@ -63,7 +65,7 @@ for result in "$LOGS"/*.result; do
     failed=$((failed + 1))
   fi
 done
-expected=13
+expected=15
 if [ $((passed + failed)) -ne $expected ]; then
   echo "only $((passed + failed)) of $expected steps reported a result"
   failed=$((failed + expected - passed - failed))

@@ -20,11 +20,16 @@ wait $tile_signoff
 step signoff-top signoff run signoff/ctc_top.toml -j 8 --out build/signoff/ctc_top
 
 # OWN CHECKS
+step views make --no-print-directory views
+step check-views make --no-print-directory check-views
+step check-views-fails make --no-print-directory check-views-fails
 step scan-tile make --no-print-directory check-scan-tile
 step scan-top make --no-print-directory check-scan-top
 step scan-fails make --no-print-directory check-scan-fails
 step xcheck make --no-print-directory check-xcheck
 step xcheck-fails make --no-print-directory check-xcheck-fails
+step assertions make --no-print-directory check-assertions
+step assertions-fails make --no-print-directory check-assertions-fails
 step csr-lost make --no-print-directory check-csr-lost
 step csr-lost-fails make --no-print-directory check-csr-lost-fails
 step flat-timing make --no-print-directory flat-timing
