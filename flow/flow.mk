@@ -247,6 +247,78 @@ top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
 top: $(TOP_STAMPS)/eco_vt.done
 
+# SECOND PATH
+# Flow variant base2 of the top (flow/ctc_top/base2.mk) starts from the same synthesised netlist and closes at their
+# causes what the first path leaves to its ECO rounds: the grid's missing rail stacks, M6 at the tiles' edges, clock
+# slew and the clock gates' branches, and slew at the repairs.
+TOP2_RESULTS := $(TOP_RESULTS)/base2
+top2_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ctc_top/base2.mk \
+  FLOW_VARIANT=base2 WORK_HOME=$(CURDIR)/build/ctc_top NUM_CORES=$(FLOW_CORES_ctc_top) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(1)
+
+TOP2_FLOORPLAN_INPUTS = $(TOP_FLOORPLAN_INPUTS) flow/ctc_top/base2.mk flow/ctc_top/pdn_post.tcl flow/scripts/rail_stacks.tcl
+TOP2_CTS_INPUTS = $(TOP_CTS_INPUTS) flow/ctc_top/cts_balance.tcl
+
+$(eval $(call flow_hash,ctc_top,base2_floorplan,netlist,$$(TOP2_FLOORPLAN_INPUTS)))
+$(TOP_STAMPS)/base2_floorplan.hash: $(TILE_STAMPS)/abstract.hash
+$(eval $(call flow_hash,ctc_top,base2_place,base2_floorplan,$$(TOP_PLACE_INPUTS)))
+$(eval $(call flow_hash,ctc_top,base2_cts,base2_place,$$(TOP2_CTS_INPUTS)))
+$(eval $(call flow_hash,ctc_top,base2_grt,base2_cts,))
+$(eval $(call flow_hash,ctc_top,base2_route,base2_grt,))
+$(eval $(call flow_hash,ctc_top,base2_final,base2_route,))
+
+$(TOP_STAMPS)/base2_floorplan.done: $(TOP_STAMPS)/base2_floorplan.hash $(TOP_STAMPS)/netlist.done $(TILE_STAMPS)/abstract.done
+	mkdir -p $(TOP2_RESULTS)
+	cp $(TOP_RESULTS)/base/1_2_yosys.v $(TOP2_RESULTS)/1_2_yosys.v
+	cp constraints/ctc_top_func.sdc $(TOP2_RESULTS)/1_2_yosys.sdc
+	$(call top2_orfs,do-1_synth)
+	$(call top2_orfs,do-floorplan)
+	@touch $@
+
+$(TOP_STAMPS)/base2_place.done: $(TOP_STAMPS)/base2_place.hash $(TOP_STAMPS)/base2_floorplan.done
+	$(call top2_orfs,do-place)
+	$(call top2_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed)
+	@touch $@
+
+$(TOP_STAMPS)/base2_cts.done: $(TOP_STAMPS)/base2_cts.hash $(TOP_STAMPS)/base2_place.done
+	$(call top2_orfs,do-cts)
+	@touch $@
+
+$(TOP_STAMPS)/base2_grt.done: $(TOP_STAMPS)/base2_grt.hash $(TOP_STAMPS)/base2_cts.done
+	$(call top2_orfs,do-5_1_grt)
+	@touch $@
+
+$(TOP_STAMPS)/base2_route.done: $(TOP_STAMPS)/base2_route.hash $(TOP_STAMPS)/base2_grt.done
+	$(call top2_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@touch $@
+
+$(TOP_STAMPS)/base2_final.done: $(TOP_STAMPS)/base2_final.hash $(TOP_STAMPS)/base2_route.done
+	$(call top2_orfs,do-finish)
+	$(call top2_orfs,do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
+	@touch $@
+
+# One closing ECO round (flow/scripts/eco_close.tcl, flow variant base2_eco) on the routed database, with its final
+# report, which extracts the layout again, and its GDS
+TOP2_ECO_RESULTS := $(TOP_RESULTS)/base2_eco
+$(eval $(call flow_hash,ctc_top,base2_eco,base2_final,flow/scripts/eco_close.tcl))
+
+$(TOP_STAMPS)/base2_eco.done: $(TOP_STAMPS)/base2_eco.hash $(TOP_STAMPS)/base2_final.done
+	mkdir -p $(TOP_REPORTS)/base2_eco
+	$(call top2_orfs,run FLOW_VARIANT=base2_eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_close.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_IN=../base2/6_final.odb ECO_IN_SDC=../base2/6_final.sdc \
+	  ECO_SPEF=$(CURDIR)/$(TOP2_RESULTS)/6_final.spef ECO_SUMMARY=$(CURDIR)/$(TOP_REPORTS)/base2_eco/eco_summary.txt)
+	$(call top2_orfs,FLOW_VARIANT=base2_eco do-6_final.sdc do-6_report)
+	$(call top2_orfs,FLOW_VARIANT=base2_eco do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
+	@touch $@
+
+.PHONY: top2-floorplan top2-place top2-cts top2-grt top2-route top2-final top2-eco
+top2-floorplan: $(TOP_STAMPS)/base2_floorplan.done
+top2-place: $(TOP_STAMPS)/base2_place.done
+top2-cts: $(TOP_STAMPS)/base2_cts.done
+top2-grt: $(TOP_STAMPS)/base2_grt.done
+top2-route: $(TOP_STAMPS)/base2_route.done
+top2-final: $(TOP_STAMPS)/base2_final.done
+top2-eco: $(TOP_STAMPS)/base2_eco.done
+
 # CHECKS
 # A placed level's constraints in every mode, and its placement, macros and supplies: $(call flow_check,LEVEL,MODE,SDC)
 flow_check = $(call flow_orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl CHECK_STAGE=3_place \
