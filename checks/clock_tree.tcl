@@ -220,6 +220,7 @@ set_propagated_clock [all_clocks]
 # CLOCK PINS
 # Registers by their active clock edge. A macro's clock pin stands for the registers inside it.
 set registers {}
+set register_nets {}
 set srams {}
 set tiles {}
 check "clock pins" {
@@ -242,6 +243,7 @@ check "clock pins" {
     set master [$inst getMaster]
     if {![$master isBlock]} {
       lappend registers $latency
+      lappend register_nets [get_full_name [get_nets -of_objects $pin]]
     } elseif {[$master getName] eq $tile_master} {
       dict set tiles [$inst getName] $latency
     } else {
@@ -258,6 +260,27 @@ check "registers" {
   list 1 [spread_text $registers]
 }
 lassign [spread $registers] count low mean high
+
+# Registers more than a tenth of the period's half from the mean, by the clock net that drives them
+set off_limit 60.0
+check "registers off the mean" {
+  set off [dict create]
+  foreach latency $registers net $register_nets {
+    set offset [expr {([lindex $latency 0] + [lindex $latency 1]) / 2 - $mean}]
+    if {abs($offset) > $off_limit} {
+      dict lappend off $net $offset
+    }
+  }
+  set listed {}
+  set total 0
+  dict for {net offsets} $off {
+    incr total [llength $offsets]
+    lappend listed [format "%s %d at %+.1f ps" $net [llength $offsets] \
+      [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+  }
+  list 1 [format "%d of %d registers more than %.0f ps from the mean%s" $total [llength $registers] $off_limit \
+    [expr {$total ? ": [join $listed {; }]" : ""}]]
+}
 
 if {$level eq "ctc_tile"} {
   if {[llength $view_delays] == 2} {
