@@ -2,7 +2,7 @@
 CI
 ==
 
-``bash .ci/run`` in a fresh clone with an empty HOME (13 steps). Each run passed all 13.
+``bash .ci/run`` in a fresh clone with an empty HOME (13 steps, 15 from c6f8483 with the bound assertions and their fault patches). Each run passed all of its steps.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,6 @@ CI
    * - c0d434b
      - 9
      -
+   * - 3bf239d
+     - 13
+     - the second path's tree stage; 15 steps
