@@ -1,7 +1,8 @@
 # The tree builder leaves leaf wires of up to 80 um behind a few gates, over the clock slew bar, and balances
 # the clock gates' branches against the free registers only coarsely: whole gated groups came 100 ps early or 60 to
-# 140 ps late at the slow corner (top-final-14). Both are mended here, on placement parasitics, before cts_post.tcl
-# taps the SRAMs, builds the tiles' trunk and repairs timing.
+# 140 ps late at the slow corner (top-final-14). Both are mended here, on placement parasitics; then the leaves and
+# the SRAMs are tapped as in cts_post.tcl, with no tap taken below the leaf that moves, the tiles get their trunk and
+# timing is repaired.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
@@ -45,13 +46,14 @@ proc is_clock_sink {iterm} {
 
 # The net at the head of a run of buffers: a clock pin's net or a clock gate's output
 proc branch_head {net} {
-  while {1} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return $net
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
+  error "cts_balance: no head above [$net getName] within 64 buffers"
 }
 
 # Register and gate clock pins below a net, through buffers only
@@ -81,11 +83,10 @@ proc mean_arrival {iterms} {
 }
 
 # CLOCK SLEW
-# Register and gate sinks of a slow net are clustered (within twice the radius of the farthest one left). The
-# cluster nearest the driver stays on the net, and every other one gets a run of repeaters from the driver, one at
-# most copy_step apart, the last at its centre. Buffers on the net, such as an SRAM's, stay where they are.
-# The repeaters are named clkrep, not clkbuf, so that cts_post.tcl never takes one as a tap: a leaf moved onto a
-# repeater below itself would close a loop.
+# Sinks of a slow net are clustered (within twice the radius of the farthest one left), and each cluster but the
+# nearest gets a copy of the driving buffer, fed from the driver's input, so that it keeps the net's depth; the copy
+# stands copy_step short of the cluster's centre, on the line from the driver. A gate's own output gets a buffer at
+# each such cluster instead.
 proc slow_clock_nets {} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -101,26 +102,9 @@ proc slow_clock_nets {} {
   return [dict keys $nets]
 }
 
-proc clock_repeater {name x y input} {
+proc split_clock_net {net index} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set buffer [odb::dbInst_create $block $::copy_master $name]
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  return $output
-}
-
-# A gate's output alone is too weak for a cluster, which gets a buffer of its own.
-proc is_buffer_driven {net} {
-  set driver [net_driver $net]
-  return [expr {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
-}
-
-proc split_clock_net {net index} {
   set driver [net_driver $net]
   if {$driver eq ""} {
     error "cts_balance: clock net [$net getName] has no driver"
@@ -128,7 +112,7 @@ proc split_clock_net {net index} {
   lassign [iterm_centre $driver] dx dy
   set todo {}
   foreach iterm [$net getITerms] {
-    if {[is_clock_sink $iterm]} {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
       lassign [iterm_centre $iterm] x y
       lappend todo [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
     }
@@ -139,43 +123,49 @@ proc split_clock_net {net index} {
     lassign [lindex $todo 0] seed sx sy
     set members {}
     set rest {}
-    set cx 0.0
-    set cy 0.0
     foreach item $todo {
       lassign $item iterm x y
       if {abs($x - $sx) + abs($y - $sy) <= 2 * $::cluster_radius && [llength $members] < $::cluster_size} {
-        lappend members $iterm
-        set cx [expr {$cx + $x}]
-        set cy [expr {$cy + $y}]
+        lappend members [lindex $item 0]
       } else {
         lappend rest $item
       }
     }
-    set cx [expr {$cx / [llength $members]}]
-    set cy [expr {$cy / [llength $members]}]
-    lappend clusters [list [expr {abs($cx - $dx) + abs($cy - $dy)}] $cx $cy $members]
+    lappend clusters $members
     set todo $rest
   }
-  set clusters [lsort -real -index 0 $clusters]
-  if {[lindex $clusters 0 0] <= 2 * $::cluster_radius && ([llength $clusters] > 1 || [is_buffer_driven $net])} {
-    set clusters [lrange $clusters 1 end]
+  if {[llength $clusters] < 2} {
+    return 0
   }
 
+  set copy [string match BUF* [[[$driver getInst] getMaster] getName]]
+  set input [expr {$copy ? [[[$driver getInst] findITerm A] getNet] : $net}]
   set added 0
-  foreach cluster $clusters {
-    lassign $cluster distance cx cy members
-    set stages [expr {max(1, int(ceil($distance / $::copy_step)))}]
-    set input $net
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set x [expr {$dx + ($cx - $dx) * $stage / double($stages)}]
-      set y [expr {$dy + ($cy - $dy) * $stage / double($stages)}]
-      set input [clock_repeater clkrep_${index}_$added $x $y $input]
-      incr added
+  foreach members [lrange $clusters 0 end-1] {
+    set cx 0.0
+    set cy 0.0
+    foreach iterm $members {
+      lassign [iterm_centre $iterm] x y
+      set cx [expr {$cx + $x / [llength $members]}]
+      set cy [expr {$cy + $y / [llength $members]}]
     }
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    set share [expr {$copy && $distance > $::copy_step ? ($distance - $::copy_step) / $distance : 1.0}]
+    set x [expr {$dx + ($cx - $dx) * $share}]
+    set y [expr {$dy + ($cy - $dy) * $share}]
+    set name clkbuf_split_${index}_$added
+    set buffer [odb::dbInst_create $block $::copy_master $name]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
     foreach iterm $members {
       $iterm disconnect
-      $iterm connect $input
+      $iterm connect $output
     }
+    incr added
   }
   return $added
 }
@@ -199,46 +189,7 @@ for {set pass 0} {$pass < 3 && [repair_clock_slew $pass] > 0} {incr pass} {}
 # CLOCK GATES
 # Each gate of clk whose registers' mean arrival is off the mean of all by more than the tolerance moves to the
 # free branch's tap that brings them nearest it. A few of the best-ranked taps are each measured, since the ranking
-# counts the wire only at 2 ps a um and a tap on a trunk net also delays the registers below it; the one that
-# leaves the least mean deviation over every register of clk is kept.
-proc clock_registers {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set next [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set next [[$inst findITerm GCLK] getNet]
-    } else {
-      if {[is_clock_sink $iterm]} {
-        lappend pins [get_pins [pin_name $iterm]]
-      }
-      continue
-    }
-    if {$next ne "NULL"} {
-      lappend pins {*}[clock_registers $next]
-    }
-  }
-  return $pins
-}
-
-proc deviation {pins} {
-  set arrivals {}
-  foreach pin $pins {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set total 0.0
-  foreach arrival $arrivals {
-    set total [expr {$total + abs($arrival - $mean)}]
-  }
-  return [expr {$total / [llength $arrivals]}]
-}
-
+# counts the wire only at 2 ps a um.
 proc free_taps {} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -269,7 +220,6 @@ proc remove_unloaded_buffers {net} {
   }
 }
 
-set all_registers [clock_registers $::port_net]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -297,14 +247,13 @@ foreach inst [$block getInsts] {
     lappend ranked [list $net [expr {abs($arrival - $target) + 2.0 * (abs($x - $gx) + abs($y - $gy))}]]
   }
   set original [$clock getNet]
-  set before [deviation $all_registers]
-  set best [list $original $before]
+  set best [list $original $offset]
   foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$::gate_tries - 1}]] {
     $clock disconnect
     $clock connect [lindex $candidate 0]
     estimate_parasitics -placement
-    set trial [deviation $all_registers]
-    if {$trial < [lindex $best 1]} {
+    set trial [expr {[mean_arrival $registers] - $mean}]
+    if {abs($trial) < abs([lindex $best 1])} {
       set best [list [lindex $candidate 0] $trial]
     }
   }
@@ -316,18 +265,235 @@ foreach inst [$block getInsts] {
     estimate_parasitics -placement
     incr moved
   }
-  utl::info FLW 923 [format "Clock gate %s: %d registers at %+.0f ps from the mean, now %+.0f on %s; deviation %.1f to %.1f ps." \
-    [$inst getName] [llength $registers] $offset [expr {[mean_arrival $registers] - [mean_clock_arrival clk slow]}] \
-    [[lindex $best 0] getName] $before [lindex $best 1]]
+  utl::info FLW 923 [format "Clock gate %s: %d registers at %+.0f ps from the mean, now %+.0f on %s." \
+    [$inst getName] [llength $registers] $offset [lindex $best 1] [[lindex $best 0] getName]]
 }
 utl::info FLW 924 "Clock gates: $moved moved."
 
 for {set pass 3} {$pass < 6 && [repair_clock_slew $pass] > 0} {incr pass} {}
 
-source $::env(PROJECT_DIR)/flow/ctc_top/cts_post.tcl
+# Register clock pins below a net, through buffers and clock gates
+proc clock_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set next [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set next [[$inst findITerm GCLK] getNet]
+    } else {
+      if {[is_clock_sink $iterm]} {
+        lappend pins [get_pins [pin_name $iterm]]
+      }
+      continue
+    }
+    if {$next ne "NULL"} {
+      lappend pins {*}[clock_registers $next]
+    }
+  }
+  return $pins
+}
 
-# The SRAMs' and late leaves' moves in cts_post.tcl lengthen a few nets again. Their repeaters are legalised here,
-# and the hold misses that they leave are repaired at global route.
-for {set pass 6} {$pass < 9 && [repair_clock_slew $pass] > 0} {incr pass} {}
+# LEAVES
+# A leaf buffer whose registers arrive more than leaf_tolerance from the mean moves to the tap of its own branch
+# that brings them nearest it, counting 2 ps for each um. A gate on the leaf counts by the registers behind it,
+# since its own clock pin is early by its branch's delay. A tap below the leaf itself is never taken, since that
+# would close a loop; nor is a leaf that an earlier move in this step made a tap. The buffers that a move leaves
+# without a load are removed.
+set leaf_tolerance 30.0
+proc below {net inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    if {[$driver getInst] eq $inst} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+set mean [mean_clock_arrival clk slow]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend taps [list $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+        {*}[iterm_centre [$inst findITerm Y]] [branch_head $output]]
+    }
+  }
+}
+set moved 0
+set used [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]] || [dict exists $used [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set registers [clock_registers $output]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set arrivals [lmap pin $registers {get_property $pin arrival_max_rise}]
+  set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+  if {abs($offset) <= $leaf_tolerance} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set target [expr {[get_property [get_pins [$inst getName]/A] arrival_max_rise] - $offset}]
+  set head [branch_head $input_net]
+  lassign [iterm_centre [$inst findITerm A]] x y
+  set best {}
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y tap_head
+    if {$net eq $output || $net eq $input_net || $tap_head ne $head || [below $net $inst]} {
+      continue
+    }
+    set cost [expr {abs($arrival - $target) + 2.0 * (abs($tap_x - $x) + abs($tap_y - $y))}]
+    if {$best eq {} || $cost < [lindex $best 1]} {
+      set best [list $net $cost]
+    }
+  }
+  if {$best eq {} || [lindex $best 1] >= abs($offset)} {
+    continue
+  }
+  set driver [net_driver [lindex $best 0]]
+  dict set used [[$driver getInst] getName] 1
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect [lindex $best 0]
+  remove_unloaded_buffers $input_net
+  incr moved
+  utl::info FLW 913 [format "Clock: %s moved to %s, registers at %+.0f ps from the mean." [$inst getName] \
+    [[lindex $best 0] getName] $offset]
+}
+estimate_parasitics -placement
+utl::info FLW 914 "Clock: $moved leaves moved."
+
+# SRAM CLOCK PINS
+# As in cts_post.tcl: each SRAM clock pin gets a buffer beside the macro, tapped where its arrival is nearest the
+# registers' mean.
+set view [open $::env(TILE_VIEWS)/ctc_tile_slow.lib]
+set text [read $view]
+close $view
+set pattern {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
+if {![regexp $pattern $text -> ::tile_insertion]} {
+  error "cts_balance: no clock insertion delay in ctc_tile_slow.lib"
+}
+
+set mean [mean_clock_arrival clk slow]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lassign [iterm_centre [$inst findITerm Y]] x y
+      lappend taps [list $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+        [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [branch_head $output]]
+    }
+  }
+}
+set clock_port_net $::port_net
+
+# A tap's own arrival leaves out the wire to the SRAM's pin and the pin's 25 fF, which a cost of 2 ps a um
+# underestimated: after a placement that differed only by the repairs of the level's transition limit, the A SRAMs
+# of tiles 6 and 7 shared a leaf at 425 ps and were clocked at 692 ps (161 ps of wire at FF), 211 ps after their
+# write data registers at FF, and hold repair after the tree stopped at its buffer limit (RSZ-0060, -178 ps left).
+# Measured on the pin alone, the chosen leaves then came late by up to 119 ps, and their own registers with them.
+# So each SRAM clock pin gets a buffer of its own just outside the macro, and the candidate taps of lowest cost
+# (counting the buffer's delay) are each tried on that buffer; the one whose measured arrival at the pin is nearest
+# the mean is kept.
+set sram_clock_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set sram_buffer_delay 25.0
+set sram_tries 6
+set sram_close 15.0
+set sram_index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry name
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] eq "ctc_tile"} {
+    continue
+  }
+  set target $mean
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro [$inst getBBox]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set buffer_x [expr {[$macro xMin] / double($dbu) - 2.0}]
+  } else {
+    set buffer_x [expr {[$macro xMax] / double($dbu) + 1.0}]
+  }
+  set buffer [odb::dbInst_create $block $sram_clock_master clkbuf_sram_$sram_index]
+  $buffer setLocation [expr {round($buffer_x * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  [$inst findITerm clk] connect $buffer_net
+  incr sram_index
+  set bx [expr {round($buffer_x * $dbu)}]
+  set candidates {}
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y tap_head
+    if {$tap_head ne $clock_port_net} {
+      continue
+    }
+    set cost [expr {abs($arrival + $sram_buffer_delay - $target) + 2.0 * (abs($tap_x - $bx) + abs($tap_y - $y)) / $dbu}]
+    lappend candidates [list $net $cost]
+  }
+  if {[llength $candidates] == 0} {
+    error "cts_balance: no tap on the clock port's branch for $name"
+  }
+  set input [$buffer findITerm A]
+  set best {}
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$sram_tries - 1}]] {
+    set net [lindex $candidate 0]
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {$arrival eq ""} {
+      error "cts_balance: no clock arrival at $name/clk"
+    }
+    $input disconnect
+    if {$best eq {} || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $arrival]
+    }
+    if {abs($arrival - $target) <= $sram_close} {
+      break
+    }
+  }
+  $input connect [lindex $best 0]
+  estimate_parasitics -placement
+  utl::info FLW 908 [format "Clock: %s on %s through %s, arrival %.0f ps for %.0f." $name \
+    [[lindex $best 0] getName] [$buffer getName] [lindex $best 1] $target]
+}
+foreach entry $::macro_clock_pins {
+  lassign $entry name
+  if {[[[$block findInst $name] getMaster] getName] ne "ctc_tile"} {
+    utl::info FLW 915 [format "Clock: %s at %.0f ps once every SRAM is tapped." $name \
+      [get_property [get_pins $name/clk] arrival_max_rise]]
+  }
+}
+
+source $::env(PROJECT_DIR)/flow/ctc_top/clock_trunk.tcl
+# TIMING REPAIR
+# As flow/scripts/post_cts.tcl, with room for more hold buffers: the resizer's default cap of 20% of the level's
+# instances stopped hold repair at 7,103 buffers (RSZ-0060) with the SRAMs clocked up to 109 ps after the mean.
+set ::clock_tree_built 1
+read_sdc $::env(CTC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+global_connect
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,146 @@
+==========================
+Top closure at the causes
+==========================
+
+The first path of the top (flow variant base, five ECO rounds eco to eco5 and the Vt swap eco_vt) signs off with
+only the gatesim 'tool:' row open (top-signoff-6), but its ECO does work that belongs to earlier stages, and each of
+its rounds routes every signal net again. The second path (flow variant base2, ``make top2-*``, settings in
+flow/ctc_top/base2.mk) starts from the same synthesised netlist and takes each class of miss back to the stage that
+causes it. These are its records.
+
+Causes on the first path
+========================
+
+We read the first path's databases (top-final-14: 4_cts, 5_1_grt and 6_final of variant base) with the report
+scripts checks/hold/hold_classes.tcl and ``make clock-tree-top-slow``, and with the ECO's own first reading.
+
+- Grid. pdngen leaves out the stack from M2 to M5 where an M5 strap ends on a rail a few nm short of the via's pad.
+  The macros' halo of 0.5 um ends the straps below the lower tiles and SRAMs 18 to 21 nm past a rail's centre,
+  2 to 5 nm short of the pad's 23 nm: 52 stacks on VDD and 17 on VSS, which the ECO's first round added.
+- Clock arrivals. At the tree stage, on placement parasitics, the registers of clk lay within 60 ps of their mean
+  for 92.9% (standard deviation 30.6 ps at SS). At global route the spread doubled (59.8 ps) and their mean came
+  72 ps later, and the extracted layout kept it (57.5 ps). The tree is built and balanced on M5's resistance
+  (flow/ctc_top/rc.tcl), while the platform routes clocks from M4 up.
+- Clock gates. Whole gated groups came late: the registers of four gates arrived 124 to 148 ps after the mean on
+  the final layout, and 416 of 3,191 registers lay more than 60 ps from it (``make clock-tree-top-slow``).
+- Clock slew. At the tree stage, 132 register clock pins were already over 50 ps at SS on placement parasitics
+  (worst 117 ps), on leaf nets behind clock gates whose sinks spread over up to 81 um. The routed layout had 184 over
+  50 ps on 31 nets (worst 162.8 ps), which the ECO's first round split with 119 buffers.
+- Hold. Hold repair added 5,571 buffers after the tree and 7,102 more at global route (12,673 in the layout), as the
+  arrivals spread. By class of path, at the tree and in the layout:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 20 20
+
+     * - class
+       - after the tree
+       - layout
+     * - SRAM inputs
+       - 772
+       - 1,315
+     * - top internal
+       - 3,223
+       - 8,259
+     * - scan
+       - 1,108
+       - 1,905
+     * - scan and top internal
+       - 468
+       - 1,194
+     * - tile inputs, SRAM to tile
+       - 0
+       - 0
+
+- Route. The two M6 markers at tile 2's east edge (net9211) came from a via from M7 to M6 21 nm from the tile's
+  M6 obstruction, on a global-route guide along the edge (runs/top_first_route.rst).
+- Slew. The routed layout had 59 pins over their limit, which the ECO mended with one repeater each.
+
+Second path, grid and route
+===========================
+
+top2-floorplan-1 (flow variant base2, at 09b84bf). The grid step's own post-grid script (flow/ctc_top/pdn_post.tcl
+with flow/scripts/rail_stacks.tcl) added the stacks and then counted again:
+
+::
+
+   [INFO FLW-0920] Grid: VDD rail stacks added 52, missing 0.
+   [INFO FLW-0920] Grid: VSS rail stacks added 17, missing 0.
+   [INFO FLW-0921] Tile edges: M6 blocked within 0.45 um of 32 edges.
+
+The 0.45 um band lies inside the grid's 0.5 um halo, which no strap enters, and the tiles' signal pins are on M4
+and M5, so the blockage takes no pin access. Whether it keeps the M6 markers away is known only after a detailed
+route, which the second path has not reached.
+
+Second path, clock tree
+=======================
+
+The tree stage (flow/ctc_top/cts_balance.tcl, before the trunk, the SRAM taps and timing repair) was tried five
+times on the same placement; figures are on placement parasitics at SS, for the 3,220 registers of clk outside the
+register port's domain (read by a script outside the build), and the hold buffers by checks/hold/hold_classes.tcl.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 10 10 10 10
+
+   * - run
+     - tree stage
+     - within 60 ps
+     - standard deviation
+     - clock pins over 50 ps
+     - hold buffers
+     - result
+   * - top-final-14
+     - first path (cts_post.tcl alone)
+     - 92.9%
+     - 30.6
+     - 132
+     - 5,571
+     - routed
+   * - top2-cts-1
+     - slow leaves split by copies of their driver; gates moved to the tap nearest their registers' need, judged on
+       their own registers; then cts_post.tcl
+     - 97.6%
+     - 23.0
+     - 77
+     - 4,851
+     - tree written
+   * - top2-cts-2
+     - repeaters in place of copies, gates on leaf taps only
+     - 
+     - 
+     - 
+     - 
+     - stopped: cts_post.tcl's late-leaf step moved a leaf onto a repeater below itself, and its walk up the tree
+       never ended
+   * - top2-cts-3
+     - own leaf and SRAM steps with no tap below the moving leaf; gates judged by the mean deviation of every
+       register
+     - 
+     - 
+     - 
+     - 7,103
+     - stopped: hold repair at the resizer's cap of 20% of the instances (RSZ-0060), SRAMs clocked up to 109 ps after
+       the mean on trunk taps
+   * - top2-cts-4
+     - copies at the clusters' centres, gates judged on their own registers, own leaf and SRAM steps, hold cap 40%
+     - 94.7%
+     - 31.6
+     - 114
+     - 6,202
+     - tree written; its global route was stopped
+   * - top2-cts-5
+     - top2-cts-1's copies and gates, own leaf step counting a gate by the registers behind it, SRAM taps as before,
+       hold cap 40% (4 threads, flow variant base2b)
+     - 98.2%
+     - 29.0
+     - 75
+     - 5,146
+     - tree written
+
+By class, top2-cts-5 has 664 hold buffers at SRAM inputs (772 on the first path), 2,745 top internal (3,223), 1,159
+scan (1,108), 576 scan and top internal (468) and 2 on scan into a tile. The spread within 60 ps improved, but not
+the bar: 75 register clock pins stay over 50 ps at SS, on nets whose sinks form one cluster within 20 um of a
+driver that is itself slow (the copies leave those nets alone), and hold repair still needs five thousand buffers.
+The top's registers feed each other directly in the B feeder, the sequencer and the result path, and with 5% OCV on
+some 250 ps of tree below the point where two leaves part, such paths need hold buffers even with no skew.

@@ -62,12 +62,16 @@ Closed:
 - An ECO stage on the routed database (flow/scripts/eco.tcl), one flow variant a round: clock-wire buffers, rail via stacks, port skew, a repeater for each pin over its slew limit, setup and hold repair, incremental global route and a detailed route of every signal net on its guides, round obstructions at the markers that earlier routes left and with those markers' nets' guides moved off the macro's edge (markers that outlive it are routed round obstructions in a repair session of its own, again of every net), extraction in a session of its own; then a closing Vt swap without routing (flow/scripts/eco_vt.tcl).
 - The project's own checks, each seen to fail on bad inputs: floorplan, scan shift simulation, four-state reset simulation, register accesses lost to a clk reset (gate-level, event-driven), flat timing and loop report, Vt mix, utilization and channels, clock arrivals, and clock gates at the top. On the top's present layout every one ran and passed (top-signoff-6).
 - CI green in a fresh clone; `make signoff` written (checks/signoff.sh).
+- Hand-off views of both levels (`make views`, into build/views/): GDS, LEF abstract, Liberty at slow, typical and fast (one session a corner, without driving cells), the final netlist, SPEF for each corner and the SDC of each mode. `make check-views` reads each Liberty in OpenSTA and each LEF in OpenROAD and compares their pins with the netlist's ports and the LEF's size with the die; it passed on the present layouts and failed on each of seven damaged copies (`make check-views-fails`). The platform has one extraction rule set, so the three SPEF files of a level are the same extraction; the top's Liberty rests on the SRAMs' typical-only model at every corner, so its figures are estimates.
+- Integration notes for the cluster (doc/integration.rst): abstract, pins by edge, clocks and resets, power and bumps, scan, timing views, and what was run.
+- Bound assertions (tb/ctc_bind_assertions.sv, `make check-assertions`) in the RTL runs of the bench: every tile leaves reset with the top, each tile's gated clock stops within two cycles of its enable falling and passes only whole high phases, the enable follows the tile's operands by the specification's bounds, pin registers load only with valid, and drain outputs hold after their result. Each of the seven mutants that sign-off's bench cannot see (top 15, 24 and 91; tile 8, 9, 99 and 105) fails them (`make check-assertions-fails`, one fault patch each). Sign-off's bench may not reach inside the design, so these assertions run in the project's own RTL runs only; sign-off's mutant counts and the netlist runs leave them out.
 
 Open (each miss is a row of signoff/pending with its figure):
 - Gate simulation of test reset_clk on the final netlist: sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst), so a write that the interface loses is performed. 'tool:' row, run again on every layout since, last on the present layout in top-signoff-6, with the same result; `make check-csr-lost` stands in and passes. The top is not signed off while it stands.
 - `make signoff` has not run through in one run. Its run from an empty build folder (`make-signoff-1`, 166 minutes) stopped in ECO round 1, on code that the ECO's present routing replaced; the stages after it ran from its stamps in later runs. Measured on this machine, the parts take 21 minutes for the tile to its views, 17 for the tile's full sign-off (3 jobs, beside the top), 90 for the top to its base GDS, 36 to 41 for each of five ECO rounds (about 3 hours 15 minutes in all), 8 for the Vt swap, 28 for the top's full sign-off and about 15 for the own checks beside it: about 6 hours in one run, an estimate from the parts.
-- The grid generator's missing via stacks are mended in the ECO; they belong in the floorplan's grid script.
-- Known weaknesses: the tile's views give its input constraints as scalars, with no dependence on the transition at the pin, so only flat timing shows what a slow input transition costs inside a tile (42.7 ps on scan_in[38] into tile 4), and the Vt swap allows for it with a margin of 50 ps on paths into the tiles' pins rather than by timing them; flat timing's margins are thin (setup +0.1 ps, hold +1.4 ps); the tiles' registers are clocked 47 to 72 ps ahead of the top's registers' mean at SS, since the ECO's clock and port buffers made the top's registers later while the tiles' taps stayed; the ECO reads its port budgets against the reference pin chosen when a round starts, so a round that moves that pin's clock reads figures that the layout does not have (round 5: setup -41.69 ps in the ECO's reading, -0.87 ps in sign-off's); mutants that change nothing at the ports survive (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock); hold repair needs thousands of buffers; the choice of an SRAM clock tap is sensitive to placement (top-cts-12); an ECO round takes 36 to 100 minutes by machine, most of it in a detailed route of every signal net; why a route that keeps most nets' wires stops on DRT-1231 at pins of untouched cells (top-eco-14 round 1, and the repair session of top-eco-15 round 1's first try) is not known, and routing every net from its guides avoids the stop without explaining it; the two M6 markers at tile 2's edge come from a global-route guide along the tile's edge, which the ECO moves for the markers' nets only, while the global route and the base layout's route keep making them; the guide move was tried offline on net9211 alone; in top-eco-15 it moved two of that net's guide boxes in round 1 and none after.
+- The grid generator's missing via stacks are mended in the ECO of the present path; the second path below adds them in its grid step.
+- The top's second path (flow variant base2, `make top2-*`, runs/top_closure.rst) takes each class of the ECO's work back to its cause: the rail stacks in the grid step (69 added, none missing on its floorplan), an M6 blockage along the tiles' edges, long clock leaves and late clock gates mended at the tree stage, repairs 20% under the slew limit, and clocks routed from M5 as they are estimated; one closing ECO round (flow/scripts/eco_close.tcl) routes only the nets it changes. It has not yet been routed or signed off, and `make signoff` stays on the present path until it signs off at least as well.
+- Known weaknesses: the tile's views give its input constraints as scalars, with no dependence on the transition at the pin, so only flat timing shows what a slow input transition costs inside a tile (42.7 ps on scan_in[38] into tile 4), and the Vt swap allows for it with a margin of 50 ps on paths into the tiles' pins rather than by timing them; flat timing's margins are thin (setup +0.1 ps, hold +1.4 ps); the tiles' registers are clocked 47 to 72 ps ahead of the top's registers' mean at SS, since the ECO's clock and port buffers made the top's registers later while the tiles' taps stayed; the ECO reads its port budgets against the reference pin chosen when a round starts, so a round that moves that pin's clock reads figures that the layout does not have (round 5: setup -41.69 ps in the ECO's reading, -0.87 ps in sign-off's); mutants that change nothing at the ports survive in sign-off's count (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock), each caught only by the bound assertions of the project's RTL runs; hold repair needs thousands of buffers; the choice of an SRAM clock tap is sensitive to placement (top-cts-12); an ECO round takes 36 to 100 minutes by machine, most of it in a detailed route of every signal net; why a route that keeps most nets' wires stops on DRT-1231 at pins of untouched cells (top-eco-14 round 1, and the repair session of top-eco-15 round 1's first try) is not known, and routing every net from its guides avoids the stop without explaining it; the two M6 markers at tile 2's edge come from a global-route guide along the tile's edge, which the ECO moves for the markers' nets only, while the global route and the base layout's route keep making them; the guide move was tried offline on net9211 alone; in top-eco-15 it moved two of that net's guide boxes in round 1 and none after.
 
 ## RTL freeze
 
@@ -92,6 +96,9 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scri
 | `make check-csr-lost`, `make check-csr-lost-fails` | event-driven gate-level simulation (Icarus) of the top's final netlist: register accesses lost to a reset of the clk domain; and its bad input |
 | `make flat-timing`, `make loop-report` | flat timing of the whole hierarchy, and the accumulate-loop slack of each tile instance |
 | `make layout-figures-tile`, `make clock-tree-top` and the like | Vt mix, utilization, channels and clock arrivals of a level |
+| `make views`, `make check-views`, `make check-views-fails` | the hand-off views of both levels into build/views/, their check against the netlists and dies, and its bad inputs |
+| `make check-assertions`, `make check-assertions-fails` | the bench's RTL runs with the bound assertions, and the fault patches that each must catch |
+| `make top2-cts`, `make top2-grt`, `make top2-final`, `make top2-eco` | the top's second path (flow variant base2, flow/ctc_top/base2.mk) to its tree, global route, GDS, and its closing ECO round (base2_eco) |
 | `signoff run signoff/ctc_top.toml` | the sign-off of a level; `-D variant=eco2` judges the top's layout of another flow variant (the default is eco_vt) |
 
 Builds go to `build/`, which may be a link to a cache folder outside the checkout.
