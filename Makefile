@@ -15,6 +15,7 @@ include checks/flat.mk
 include checks/csrlost.mk
 include checks/assertions.mk
 include checks/views.mk
+include checks/closure.mk
 
 ci:
 	PYTHON=$(PYTHON) checks/ci.sh

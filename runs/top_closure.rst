@@ -12,7 +12,7 @@ Causes on the first path
 ========================
 
 We read the first path's databases (top-final-14: 4_cts, 5_1_grt and 6_final of variant base) with the report
-scripts checks/hold/hold_classes.tcl and ``make clock-tree-top-slow``, and with the ECO's own first reading.
+report ``make closure-report-top`` (checks/closure/) and ``make clock-tree-top-slow``, and with the ECO's own first reading.
 
 - Grid. pdngen leaves out the stack from M2 to M5 where an M5 strap ends on a rail a few nm short of the via's pad.
   The macros' halo of 0.5 um ends the straps below the lower tiles and SRAMs 18 to 21 nm past a rail's centre,
@@ -77,7 +77,7 @@ Second path, clock tree
 
 The tree stage (flow/ctc_top/cts_balance.tcl, before the trunk, the SRAM taps and timing repair) was tried five
 times on the same placement; figures are on placement parasitics at SS, for the 3,220 registers of clk outside the
-register port's domain (read by a script outside the build), and the hold buffers by checks/hold/hold_classes.tcl.
+register port's domain, and the hold buffers by class (``make closure-report-top``, checks/closure/).
 
 .. list-table::
    :header-rows: 1
