@@ -11,8 +11,8 @@ causes it. These are its records.
 Causes on the first path
 ========================
 
-We read the first path's databases (top-final-14: 4_cts, 5_1_grt and 6_final of variant base) with the report
-report ``make closure-report-top`` (checks/closure/) and ``make clock-tree-top-slow``, and with the ECO's own first reading.
+We read the first path's databases (top-final-14: 4_cts, 5_1_grt and 6_final of variant base) with
+``make closure-report-top`` (checks/closure/) and ``make clock-tree-top-slow``, and with the ECO's own first reading.
 
 - Grid. pdngen leaves out the stack from M2 to M5 where an M5 strap ends on a rail a few nm short of the via's pad.
   The macros' halo of 0.5 um ends the straps below the lower tiles and SRAMs 18 to 21 nm past a rail's centre,
