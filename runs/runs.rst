@@ -606,6 +606,30 @@ and corner with extracted parasitics.
      -
      - pass
      - 4,450.0 um2 cells, wire 528,579 um; flat timing met (setup +0.1 ps, hold +1.4 ps)
+   * - top2-floorplan-1
+     - second path's floorplan: rail stacks in the grid step, M6 blocked along the tiles' edges
+     -
+     -
+     -
+     -
+     -
+     - 69 stacks added, none missing
+   * - top2-cts-1 to top2-cts-5
+     - second path's tree stage, five trials on one placement (runs/top_closure.rst); 2 and 3 stopped
+     - +4.2 (cts-4)
+     -
+     - -10.7 (cts-4)
+     -
+     -
+     - best top2-cts-5: 98.2% of registers within 60 ps, 5,146 hold buffers (first path 92.9%, 5,571)
+   * - top2-grt-1
+     - global route of top2-cts-5 (variant base2b), clocks from M5; 13 minutes
+     - +0.012
+     -
+     - -26.3
+     - 0
+     -
+     - 6,218 hold buffers in the layout (first path 12,673); 96.0% of registers within 60 ps (77.6%)
    * - tile-limits-1, top-limits-1
      - lock, size and goals on the new limits (tile 25,000 cells, die at most 5,950 um2; top 19,000, die at most 109,000 um2)
      -
@@ -617,5 +641,5 @@ and corner with extracted parasitics.
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the
-checks on its layout), tile_signoff.rst, top_signoff.rst, flat_timing.rst and loop_report.rst.
+checks on its layout), top_closure.rst (the second path), tile_signoff.rst, top_signoff.rst, flat_timing.rst and loop_report.rst.
 Sign-off's own figures are in signoff.csv.

@@ -144,3 +144,59 @@ the bar: 75 register clock pins stay over 50 ps at SS, on nets whose sinks form 
 driver that is itself slow (the copies leave those nets alone), and hold repair still needs five thousand buffers.
 The top's registers feed each other directly in the B feeder, the sequencer and the result path, and with 5% OCV on
 some 250 ps of tree below the point where two leaves part, such paths need hold buffers even with no skew.
+
+Second path, global route
+=========================
+
+top2-grt-1: global route and its repairs on top2-cts-5's tree (flow variant base2b, 12 threads), in 13 minutes
+where the first path's took 44, with clocks routed from M5 as the tree was estimated (MIN_CLK_ROUTING_LAYER = M5)
+and repair_design 20% under the slew and capacitance limits. ``make closure-report-top`` on 5_1_grt:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure at global route
+     - first path (top-final-14)
+     - second path (top2-grt-1)
+   * - registers within 60 ps of the mean (SS)
+     - 77.6%
+     - 96.0%
+   * - standard deviation of arrivals
+     - 59.8 ps
+     - 31.4 ps
+   * - mean arrival, change from the tree
+     - +72.2 ps
+     - +28.0 ps
+   * - hold buffers in the layout
+     - 12,673
+     - 6,218
+   * - of them top internal, SRAM inputs, scan, scan and top internal
+     - 8,259, 1,315, 1,905, 1,194
+     - 3,354, 695, 1,509, 657
+   * - clock pins over 50 ps at SS (worst)
+     - 246 (257.1 ps)
+     - 116 (192.2 ps)
+   * - slew repairs (pins, buffers)
+     - 82, 141
+     - 217, 383 (to 20% under the limit)
+   * - setup after repair
+     - see runs/top_first_route.rst
+     - +0.012 ps
+   * - hold after repair
+     - +0.009 ps
+     - -26.3 ps (u_result_path.north_data[0][43]_reg/SI, 34 buffers inserted for 811 endpoints)
+
+::
+
+   [INFO GRT-0018] Total wirelength: 557653 um
+   [INFO RSZ-0034] Found 217 slew violations.
+   [INFO RSZ-0038] Inserted 383 buffers in 217 nets.
+   [INFO RSZ-0094] Found 72 endpoints with setup violations.
+   [INFO RSZ-0046] Found 811 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 34 hold buffers.
+
+Routing the clocks from M5 halved the hold buffers of the layout: the tree no longer drifts between its estimate
+and its route, so the hold repair after the tree holds. The hold repair at global route left one scan path 26.3 ps
+short, which the closing ECO must mend. Clock slew is still over the bar on 116 pins at SS on global-route
+parasitics; the tree stage has not met it.
