@@ -630,6 +630,14 @@ and corner with extracted parasitics.
      - 0
      -
      - 6,218 hold buffers in the layout (first path 12,673); 96.0% of registers within 60 ps (77.6%)
+   * - top2-route-1
+     - second path's detailed route (29 min, variant base2b) and final report, before any ECO
+     - -17.95
+     - -31.99
+     - -39.84 (FF)
+     - 0
+     - 0
+     - 28,861 logic cells, wire 504,877 um, 6,218 hold buffers, 7 slew pins
    * - tile-limits-1, top-limits-1
      - lock, size and goals on the new limits (tile 25,000 cells, die at most 5,950 um2; top 19,000, die at most 109,000 um2)
      -

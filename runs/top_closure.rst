@@ -200,3 +200,68 @@ Routing the clocks from M5 halved the hold buffers of the layout: the tree no lo
 and its route, so the hold repair after the tree holds. The hold repair at global route left one scan path 26.3 ps
 short, which the closing ECO must mend. Clock slew is still over the bar on 116 pins at SS on global-route
 parasitics; the tree stage has not met it.
+
+Second path, detailed route
+===========================
+
+top2-route-1: detailed route, fill and ORFS's final report of top2-grt-1 (flow variant base2b, 12 threads, by hand
+from the scripts of 491c283). The route took 28 minutes 45 seconds and ended clean, with no marker at the tiles'
+edges (the first path's base route kept two M6 markers at tile 2 through 64 passes):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 10351.
+   [INFO DRT-0199]   Number of violations = 1462.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 504877 um.
+
+Before any ECO, against the first path's base layout (top-final-14), from ORFS's final report (SS setup, FF hold,
+the flow's SDC with scan_en free) and ``make closure-report-top`` on 6_final:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - base layout
+     - first path (top-final-14)
+     - second path (top2-route-1)
+   * - route markers
+     - 2 (M6, tile 2's edge)
+     - 0
+   * - missing rail stacks
+     - 69 (added by the ECO)
+     - 0 (added in the grid step)
+   * - setup WNS, TNS
+     - -8.06 ps, -16.55 ps
+     - -17.95 ps, -31.99 ps (3 endpoints)
+   * - hold, worst and count
+     - -22.73 ps, 401
+     - -39.84 ps, 518 (worst on the scan path from u_result_path.north_data[1][26] to [0][43])
+   * - pins over the slew limit
+     - 59
+     - 7 (worst -39.7 ps at a clock gate's SE)
+   * - register clock pins over 50 ps at SS (worst)
+     - 184 (162.8 ps)
+     - 103 (204.1 ps)
+   * - registers within 60 ps of the mean (standard deviation)
+     - 81.1% (57.5 ps)
+     - 90.1% (34.3 ps)
+   * - hold buffers
+     - 12,673
+     - 6,218
+   * - logic cells (without fill, tap and decap)
+     - 35,044
+     - 28,861
+   * - wire
+     - 520,972 um
+     - 504,877 um
+   * - global route and detailed route
+     - 44 and 29 minutes
+     - 13 and 29 minutes
+
+The second path's base layout is smaller, routes clean and needs half the hold buffers, but it is not yet closer to
+sign-off in timing: setup and hold miss by more than the first path's, and clock slew is over the bar on 103 pins.
+Its closing ECO (flow/scripts/eco_close.tcl) has not run, so the ECO's length and the incremental route are not
+yet measured. What remains for the tree stage is the clock slew of single clusters behind slow drivers and the
+hold of scan paths between branches; the repairs at global route stopped 26.3 ps short on such a path.
