@@ -71,7 +71,7 @@ Open (each miss is a row of signoff/pending with its figure):
 - `make signoff` has not run through in one run. Its run from an empty build folder (`make-signoff-1`, 166 minutes) stopped in ECO round 1, on code that the ECO's present routing replaced; the stages after it ran from its stamps in later runs. Measured on this machine, the parts take 21 minutes for the tile to its views, 17 for the tile's full sign-off (3 jobs, beside the top), 90 for the top to its base GDS, 36 to 41 for each of five ECO rounds (about 3 hours 15 minutes in all), 8 for the Vt swap, 28 for the top's full sign-off and about 15 for the own checks beside it: about 6 hours in one run, an estimate from the parts.
 - The grid generator's missing via stacks are mended in the ECO of the present path; the second path below adds them in its grid step.
 - The top's second path (flow variant base2, `make top2-*`, runs/top_closure.rst) takes each class of the ECO's work back to its cause: the rail stacks in the grid step (69 added, none missing on its floorplan), an M6 blockage along the tiles' edges, long clock leaves and late clock gates mended at the tree stage, repairs 20% under the slew limit, and clocks routed from M5 as they are estimated; one closing ECO round (flow/scripts/eco_close.tcl) routes only the nets it changes. Measured so far: at the tree stage 98.2% of the top's registers lie within 60 ps of their mean at SS (92.9% on the present path) and hold repair adds 5,146 buffers (5,571), best of five trials (top2-cts-1 to -5); at global route, with clocks routed from M5 as they are estimated, 96.0% stay within 60 ps (77.6%) and the layout holds 6,218 hold buffers (12,673), in 13 minutes of global route (44). Its detailed route (top2-route-1, 29 minutes) came out clean, with no marker at the tiles' edges, on 28,861 logic cells (35,044 in the present path's base layout) and 504,877 um of wire (doc/images/ctc_top_base2.png, drawn by doc/images/draw.tcl from variant base2b; `make pictures` draws it from base2). Before any ECO it misses more than the present path's base layout did: setup -17.95 ps (-8.06), hold -39.84 ps at FF on a scan path (-22.73), 7 pins over the slew limit (59) and 103 register clock pins over 50 ps at SS (184). Clock slew at the tree stage is not yet within the bar (75 pins over 50 ps at SS on placement parasitics). These runs used flow variant base2b, started by hand from base2's placement at the committed scripts of 491c283 with the tree stage at 4 threads; `make top2-*` rebuilds them in variant base2 at 12. The second path has not been routed through its ECO or signed off, and `make signoff` stays on the present path until it signs off at least as well.
-- Known weaknesses: the second path repeats code of the present path while both stand (the rail stacks, the SRAM taps of flow/ctc_top/cts_post.tcl, the ECO's snapshot), since the present path's scripts stay unchanged so that its stages keep their hashes, and the repeats go with it once the second path signs off; the second path's tree step takes many minutes of single-threaded Tcl (about 25 of its stage's 30); the closure report tells the register port's registers from clk's by their net names and arrivals under 200 ps; the top's constraints set driving cells even where NO_DRIVING_CELLS asks for none, so the views' script mutes set_driving_cell while it reads them; the tile's views give its input constraints as scalars, with no dependence on the transition at the pin, so only flat timing shows what a slow input transition costs inside a tile (42.7 ps on scan_in[38] into tile 4), and the Vt swap allows for it with a margin of 50 ps on paths into the tiles' pins rather than by timing them; flat timing's margins are thin (setup +0.1 ps, hold +1.4 ps); the tiles' registers are clocked 47 to 72 ps ahead of the top's registers' mean at SS, since the ECO's clock and port buffers made the top's registers later while the tiles' taps stayed; the ECO reads its port budgets against the reference pin chosen when a round starts, so a round that moves that pin's clock reads figures that the layout does not have (round 5: setup -41.69 ps in the ECO's reading, -0.87 ps in sign-off's); mutants that change nothing at the ports survive in sign-off's count (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock), each caught only by the bound assertions of the project's RTL runs; hold repair needs thousands of buffers; the choice of an SRAM clock tap is sensitive to placement (top-cts-12); an ECO round takes 36 to 100 minutes by machine, most of it in a detailed route of every signal net; why a route that keeps most nets' wires stops on DRT-1231 at pins of untouched cells (top-eco-14 round 1, and the repair session of top-eco-15 round 1's first try) is not known, and routing every net from its guides avoids the stop without explaining it; the two M6 markers at tile 2's edge come from a global-route guide along the tile's edge, which the ECO moves for the markers' nets only, while the global route and the base layout's route keep making them; the guide move was tried offline on net9211 alone; in top-eco-15 it moved two of that net's guide boxes in round 1 and none after.
+- Known weaknesses: the second path repeats code of the present path while both stand (the rail stacks, the SRAM taps of flow/ctc_top/cts_post.tcl, the ECO's snapshot), since the present path's scripts stay unchanged so that its stages keep their hashes, and the repeats go with it once the second path signs off; the second path's tree step spends most of its stage's 20 to 30 minutes in single-threaded Tcl; the closure report tells the register port's registers from clk's by their net names and arrivals under 200 ps; the top's constraints set driving cells even where NO_DRIVING_CELLS asks for none, so the views' script mutes set_driving_cell while it reads them; the tile's views give its input constraints as scalars, with no dependence on the transition at the pin, so only flat timing shows what a slow input transition costs inside a tile (42.7 ps on scan_in[38] into tile 4), and the Vt swap allows for it with a margin of 50 ps on paths into the tiles' pins rather than by timing them; flat timing's margins are thin (setup +0.1 ps, hold +1.4 ps); the tiles' registers are clocked 47 to 72 ps ahead of the top's registers' mean at SS, since the ECO's clock and port buffers made the top's registers later while the tiles' taps stayed; the ECO reads its port budgets against the reference pin chosen when a round starts, so a round that moves that pin's clock reads figures that the layout does not have (round 5: setup -41.69 ps in the ECO's reading, -0.87 ps in sign-off's); mutants that change nothing at the ports survive in sign-off's count (a tile left out of reset, clock gates held open, input registers loaded without valid, drain registers changing after their result, a tile clock gate on the inverted clock), each caught only by the bound assertions of the project's RTL runs; hold repair needs thousands of buffers; the choice of an SRAM clock tap is sensitive to placement (top-cts-12); an ECO round takes 36 to 100 minutes by machine, most of it in a detailed route of every signal net; why a route that keeps most nets' wires stops on DRT-1231 at pins of untouched cells (top-eco-14 round 1, and the repair session of top-eco-15 round 1's first try) is not known, and routing every net from its guides avoids the stop without explaining it; the two M6 markers at tile 2's edge come from a global-route guide along the tile's edge, which the ECO moves for the markers' nets only, while the global route and the base layout's route keep making them; the guide move was tried offline on net9211 alone; in top-eco-15 it moved two of that net's guide boxes in round 1 and none after.
 
 ## RTL freeze
 
