@@ -49,3 +49,6 @@ CI
    * - 3bf239d
      - 13
      - the second path's tree stage; 15 steps
+   * - aef1706
+     - 13
+     -

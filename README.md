@@ -45,7 +45,7 @@ Each figure names the run (runs/runs.rst) or check that made it; sign-off's own 
 | coverage | 90% lines and branches | tile 100%/100%, top 99.1%/98.5% | tile-signoff-2, top-signoff-6 |
 | four-state reset | no unknown control output after reset | none in 729 clk and 85 cfg_clk samples | `make check-xcheck` |
 | register access lost to a clk reset | lost, csr_rdata 0, ERROR bit 6 | 3 of 3 cases pass in event-driven gate-level simulation of the final netlist | `make check-csr-lost` |
-| CI | green, about 20 minutes or less | 15 of 15 steps in a fresh clone with an empty HOME (13 before the bound assertions), in 8 to 28 minutes on the runs recorded, last in 13 minutes at 3bf239d (runs/ci.rst) | `bash .ci/run` |
+| CI | green, about 20 minutes or less | 15 of 15 steps in a fresh clone with an empty HOME (13 before the bound assertions), in 8 to 28 minutes on the runs recorded, last in 13 minutes at aef1706 (runs/ci.rst) | `bash .ci/run` |
 
 ## Closed and open
 
