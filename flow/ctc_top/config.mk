@@ -52,9 +52,14 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW)/pins.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# REPAIRS
+# repair_design aims this many percent under the slew and capacitance limits, so that routed wires stay within them
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -69,4 +74,10 @@ export SCAN_LAST_EXCLUDE = *_sync.meta_reg
 # CLOCK TREE
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_balance.tcl
+
+# GLOBAL ROUTE
+# The tree is built and balanced on M5's resistance (flow/ctc_top/rc.tcl). Routed from M4 up, as the platform sets,
+# its arrivals came 70 ps later at global route than at the tree, and their spread grew from 59 to 84 ps (standard
+# deviation at SS, top-final-14), which took hold repair there from 5,571 buffers to 12,673.
+export MIN_CLK_ROUTING_LAYER = M5

@@ -1,6 +1,6 @@
-# The closing ECO of the top's second path: one round on the routed database that mends the last misses and routes
-# only the nets that it changed. It writes 6_1_fill.odb of its own flow variant, from which ORFS's final report and
-# GDS run unchanged.
+# The closing ECO of the top: one round on the routed database that mends the last misses and routes the signal nets
+# again on their guides. It writes 6_1_fill.odb of its own flow variant, from which ORFS's final report and GDS run
+# unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) $::env(ECO_IN_SDC)
 
@@ -91,11 +91,13 @@ check_placement -verbose
 puts $summary "cells_placed $fresh"
 
 # ROUTE
-# Nets whose pins changed, or whose cells moved or changed master, lose their wires and are routed again; the rest
-# keep theirs.
+# Every signal net loses its wires and is routed again on the incremental global route's guides. A route of the
+# changed nets alone stopped on DRT-1231 (a pin with no access point) at cells and nets that the ECO had not touched
+# (top-eco-14), and routing every net from its guides has routed clean in each ECO round since.
 set changed 0
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
     continue
   }
   set pins {}
@@ -109,20 +111,55 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {$moved || ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort $pins]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     incr changed
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 puts $summary "changed_nets $changed"
+puts $summary "rerouted_nets $rerouted"
 flush $summary
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1
+set report $::env(REPORTS_DIR)/eco_drc.rpt
+detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts $summary "route_violations $violations"
 flush $summary
+
+# Nets that a marker names are routed once more on their guides
+if {$violations != 0} {
+  set marked [dict create]
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> net_name]} {
+        continue
+      }
+      set net [$block findNet [string map {\\ {}} $net_name]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set marked $net_name $net
+      }
+    }
+  }
+  close $handle
+  set marked [dict values $marked]
+  puts $summary "marker_nets [llength $marked]"
+  foreach net $marked {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file rename -force $report $report.1
+  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts $summary "retry_route_violations $violations"
+  flush $summary
+}
 if {$violations != 0} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco_violations.odb
   error "eco_close: $violations routing violations, database in 6_0_eco_violations.odb"
