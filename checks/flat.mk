@@ -5,6 +5,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_TILES := 8
 FLAT_LOOP_BLOCKS := u_real_accumulate u_imag_accumulate
+FLAT_MAXIMUM_REGISTER := u_exponent/exponent
 
 # INPUTS
 # Both levels' final results. FLAT_DEVELOPMENT=1 names the development mode, which times a netlist written from a
@@ -77,7 +78,8 @@ $(FLAT_OUT)/loop_report.rst: $(FLAT_INPUTS) $(TOP_FUNC_SDC)
 	@mkdir -p $(@D)
 	@rm -f $@ $(FLAT_OUT)/loop_report.txt
 	@$(call flat_sta,loop,func,slow,$(TOP_FUNC_SDC),$(FLAT_OUT)/loop_report.log,$(TILE_SPEF),\
-	  FLAT_REPORT=$(FLAT_OUT)/loop_report.txt FLAT_TABLE=$@ FLAT_LOOP_BLOCKS='$(FLAT_LOOP_BLOCKS)') \
+	  FLAT_REPORT=$(FLAT_OUT)/loop_report.txt FLAT_TABLE=$@ FLAT_LOOP_BLOCKS='$(FLAT_LOOP_BLOCKS)' \
+	  FLAT_MAXIMUM_REGISTER=$(FLAT_MAXIMUM_REGISTER)) \
 	  || { tail -n 30 $(FLAT_OUT)/loop_report.log; rm -f $@; exit 1; }
 	@grep '^PASS' $(FLAT_OUT)/loop_report.log
 
@@ -93,15 +95,17 @@ define flat_bad
 	@mkdir -p $(FLAT_BAD)
 	@if $(call flat_sta,$(2),func,slow,$(3),$(FLAT_BAD)/$(1).log,$(4),\
 	  FLAT_REPORT=$(FLAT_BAD)/$(1).rpt FLAT_FIGURES=$(FLAT_BAD)/$(1).figures FLAT_TABLE=$(FLAT_BAD)/$(1).rst \
-	  FLAT_LOOP_BLOCKS='$(FLAT_LOOP_BLOCKS)'); then \
+	  FLAT_LOOP_BLOCKS='$(FLAT_LOOP_BLOCKS)' FLAT_MAXIMUM_REGISTER=$(FLAT_MAXIMUM_REGISTER)); then \
 	  echo "$(1): the run passed"; exit 1; \
 	fi
 	@grep -F 'FAIL $(5)' $(FLAT_BAD)/$(1).log | sed 's/^/$(1): /' | grep . \
 	  || { echo "$(1): no 'FAIL $(5)' in $(FLAT_BAD)/$(1).log"; tail -n 20 $(FLAT_BAD)/$(1).log; exit 1; }
 endef
 
-.PHONY: check-flat-bad-missing-spef check-flat-bad-unannotated-spef check-flat-bad-loop
-check-flat-fails: check-flat-bad-missing-spef check-flat-bad-unannotated-spef check-flat-bad-loop
+.PHONY: check-flat-bad-missing-spef check-flat-bad-unannotated-spef check-flat-bad-loop check-flat-bad-maximum \
+  check-flat-bad-slack
+check-flat-fails: check-flat-bad-missing-spef check-flat-bad-unannotated-spef check-flat-bad-loop check-flat-bad-maximum \
+  check-flat-bad-slack
 
 check-flat-bad-missing-spef: $(TOP_NETLIST)
 	@rm -f $(FLAT_BAD)/missing.spef
@@ -113,4 +117,10 @@ check-flat-bad-unannotated-spef: $(TOP_NETLIST) $(TILE_SPEF)
 	$(call flat_bad,unannotated-spef,timing,$(TOP_FUNC_SDC),$(FLAT_BAD)/unannotated.spef,parasitics:)
 
 check-flat-bad-loop: $(TOP_NETLIST) $(TILE_SPEF)
-	$(call flat_bad,loop,loop,$(TOP_FUNC_SDC) checks/flat/bad/loop_false_path.sdc,$(TILE_SPEF),loop: no loop path in g_tile[5].u_tile)
+	$(call flat_bad,loop,loop,$(TOP_FUNC_SDC) checks/flat/bad/loop_false_path.sdc,$(TILE_SPEF),loop: no shift-and-add path in g_tile[5].u_tile)
+
+check-flat-bad-maximum: $(TOP_NETLIST) $(TILE_SPEF)
+	$(call flat_bad,maximum,loop,$(TOP_FUNC_SDC) checks/flat/bad/maximum_false_path.sdc,$(TILE_SPEF),loop: no running-maximum path in g_tile[2].u_tile)
+
+check-flat-bad-slack: $(TOP_NETLIST) $(TILE_SPEF)
+	$(call flat_bad,slack,loop,$(TOP_FUNC_SDC) checks/flat/bad/loop_uncertainty.sdc,$(TILE_SPEF),loop: setup missed on)

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 set report_file $::env(FLAT_REPORT)
 set table_file $::env(FLAT_TABLE)
 set loop_blocks $::env(FLAT_LOOP_BLOCKS)
+set maximum_register $::env(FLAT_MAXIMUM_REGISTER)
 
 if {$mode ne "func" || $corner ne "slow"} {
   fail "the loop report is made in func at slow, not $mode at $corner"
@@ -10,10 +11,14 @@ if {$mode ne "func" || $corner ne "slow"} {
 if {![llength $loop_blocks]} {
   fail "no accumulate blocks named"
 }
+if {$maximum_register eq ""} {
+  fail "no running-maximum register named"
+}
 
 # LOOP REGISTERS
-# The tile's netlist keeps each accumulate block's name in its cells' names (u_real_accumulate/accumulator[0]_reg).
-# A loop path starts at one of their registers and ends at the data pin of one.
+# The tile's netlist keeps each block's name in its cells' names (u_real_accumulate/accumulator[0]_reg). The
+# running maximum is u_exponent/exponent[*]_reg, fed back through the compare and its select. The shift and add
+# starts at a register of the accumulate blocks (the registered shift or the accumulator) and ends at one.
 set registers {}
 foreach register [all_registers -cells] {
   dict set registers [get_full_name $register] $register
@@ -24,36 +29,12 @@ proc relative {tile pin_name} {
   return [file dirname $name]
 }
 
-set rows {}
-set paths {}
-sta::set_report_path_format full_clock
-foreach name $tile_names {
-  set loop_registers {}
-  set accumulators {}
-  foreach cell [dict get $tile_cells $name] {
-    set full [get_full_name $cell]
-    if {![dict exists $registers $full]} {
-      continue
-    }
-    set local [string range $full [string length $name/] end]
-    foreach block $loop_blocks {
-      if {[string first $block/ $local] == 0} {
-        lappend loop_registers $cell
-        if {[string first $block/accumulator\[ $local] == 0} {
-          lappend accumulators $cell
-        }
-        break
-      }
-    }
-  }
-  if {![llength $loop_registers]} {
-    fail "loop: no registers of $loop_blocks in $name"
-  }
+# Worst path from the registers to their own data pins: {slack path_end}, or {} when there is none
+proc worst_loop {name what loop_registers} {
   set data_pins [get_pins -quiet -of_objects $loop_registers -filter "name == D"]
   if {[llength $data_pins] != [llength $loop_registers]} {
-    fail "loop: [llength $data_pins] data pins on [llength $loop_registers] registers in $name"
+    fail "loop: [llength $data_pins] data pins on [llength $loop_registers] $what registers in $name"
   }
-
   set worst ""
   foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 \
                  -from $loop_registers -to $data_pins] {
@@ -62,21 +43,65 @@ foreach name $tile_names {
     }
   }
   if {$worst eq ""} {
-    fail "loop: no loop path in $name"
+    fail "loop: no $what path in $name"
   }
   set slack [ps [$worst slack]]
   if {![string is double -strict $slack] || abs($slack) > 1e9} {
-    fail "loop: no finite slack in $name"
+    fail "loop: no finite $what slack in $name"
   }
-  set startpoint [relative $name [get_full_name [get_property $worst startpoint]]]
-  set endpoint [relative $name [get_full_name [get_property $worst endpoint]]]
+  return [list $slack $worst]
+}
+
+proc path_text {name path_end} {
   sta::redirect_string_begin
-  sta::report_path_ends [list $worst]
+  sta::report_path_ends [list $path_end]
   set text [sta::redirect_string_end]
   if {[string trim $text] eq ""} {
     fail "loop: empty path report in $name"
   }
-  dict set paths $name $text
+  return $text
+}
+
+set rows {}
+set paths {}
+sta::set_report_path_format full_clock
+foreach name $tile_names {
+  set maximum_registers {}
+  set add_registers {}
+  set accumulators {}
+  foreach cell [dict get $tile_cells $name] {
+    set full [get_full_name $cell]
+    if {![dict exists $registers $full]} {
+      continue
+    }
+    set local [string range $full [string length $name/] end]
+    if {[string first $maximum_register\[ $local] == 0} {
+      lappend maximum_registers $cell
+      continue
+    }
+    foreach block $loop_blocks {
+      if {[string first $block/ $local] == 0} {
+        lappend add_registers $cell
+        if {[string first $block/accumulator\[ $local] == 0} {
+          lappend accumulators $cell
+        }
+        break
+      }
+    }
+  }
+  if {[llength $maximum_registers] != 7} {
+    fail "loop: [llength $maximum_registers] running-maximum registers in $name, not 7"
+  }
+  if {![llength $add_registers]} {
+    fail "loop: no registers of $loop_blocks in $name"
+  }
+
+  lassign [worst_loop $name running-maximum $maximum_registers] maximum_slack maximum_end
+  lassign [worst_loop $name shift-and-add $add_registers] add_slack add_end
+  dict set paths $name maximum [path_text $name $maximum_end]
+  dict set paths $name add [path_text $name $add_end]
+  set add_start [relative $name [get_full_name [get_property $add_end startpoint]]]
+  set add_stop [relative $name [get_full_name [get_property $add_end endpoint]]]
 
   # The accumulator's own feedback, through the shifter and the adder
   set feedback ""
@@ -92,14 +117,15 @@ foreach name $tile_names {
   if {$feedback eq ""} {
     fail "loop: no path from accumulator to accumulator in $name"
   }
-  lappend rows [list $name $slack $startpoint $endpoint [llength $loop_registers] $feedback]
-  elapsed "loop of $name"
+  lappend rows [list $name $maximum_slack $add_slack $feedback $add_start $add_stop]
+  elapsed "loops of $name"
 }
 
 # REPORT
-set worst_row [lindex [lsort -real -index 1 $rows] 0]
+set worst_maximum [lindex [lsort -real -index 1 $rows] 0]
+set worst_add [lindex [lsort -real -index 2 $rows] 0]
 set text {}
-lappend text "Accumulate loop of each tile instance, func at SS with the SDC's 5% derates, flat"
+lappend text "Single-cycle loops of each tile instance, func at SS with the SDC's 5% derates, flat"
 lappend text ""
 lappend text "top netlist      $::env(FLAT_TOP_NETLIST)"
 lappend text "tile netlist     $::env(FLAT_TILE_NETLIST)"
@@ -107,32 +133,38 @@ lappend text "top parasitics   [expr {$::env(FLAT_TOP_SPEF) eq "" ? "none (devel
 lappend text "tile parasitics  $::env(FLAT_TILE_SPEF), read under each tile instance"
 lappend text "constraints      $::env(FLAT_SDC)"
 lappend text "parasitics       $annotation_note"
-lappend text "loop registers   registers of $loop_blocks in each tile, to their D pins"
+lappend text "running maximum  $maximum_register\[*\] in each tile, to their own D pins"
+lappend text "shift and add    registers of $loop_blocks in each tile, to their D pins"
 lappend text ""
-lappend text [format "%-18s %9s %10s %9s  %-44s %s" instance registers "slack (ps)" feedback startpoint endpoint]
+lappend text [format "%-18s %9s %9s %9s  %-44s %s" instance maximum "shift+add" feedback "shift and add startpoint" endpoint]
 foreach row $rows {
-  lassign $row name slack startpoint endpoint count feedback
-  lappend text [format "%-18s %9d %10s %9s  %-44s %s" $name $count $slack $feedback $startpoint $endpoint]
+  lassign $row name maximum_slack add_slack feedback start stop
+  lappend text [format "%-18s %9s %9s %9s  %-44s %s" $name $maximum_slack $add_slack $feedback $start $stop]
 }
 lappend text ""
-lappend text "Slack is the worst over every loop path of the instance. Feedback is the worst from an accumulator"
-lappend text "register back to one, through the shifter and the adder."
+lappend text "Slacks in ps, each the worst over every path of its loop in the instance. Feedback is the worst from an"
+lappend text "accumulator register back to one, through the shifter and the adder."
 lappend text ""
-lappend text "WORST LOOP PATH ([lindex $worst_row 0])"
-lappend text [string trimright [dict get $paths [lindex $worst_row 0]]]
+lappend text "WORST RUNNING-MAXIMUM PATH ([lindex $worst_maximum 0])"
+lappend text [string trimright [dict get $paths [lindex $worst_maximum 0] maximum]]
+lappend text ""
+lappend text "WORST SHIFT-AND-ADD PATH ([lindex $worst_add 0])"
+lappend text [string trimright [dict get $paths [lindex $worst_add 0] add]]
 
 set handle [open $report_file w]
 puts $handle [join $text "\n"]
 close $handle
 
 set table {}
-lappend table "==============="
-lappend table "Accumulate loop"
-lappend table "==============="
+lappend table "======================"
+lappend table "Accumulate-loop report"
+lappend table "======================"
 lappend table ""
-lappend table "The worst setup slack of the accumulate loop in each tile instance, from flat timing of the top with"
-lappend table "the tile's netlist and parasitics under each instance, in func mode at SS with the SDC's 5% derates."
-lappend table "A loop path starts at a register of the tile's accumulate blocks and ends at the data pin of one."
+lappend table "The worst setup slack of both single-cycle loops in each tile instance, from flat timing of the top"
+lappend table "with the tile's netlist and parasitics under each instance, in func mode at SS with the SDC's 5%"
+lappend table "derates. The running maximum runs from the 7-bit exponent register through the compare back to it."
+lappend table "The shift and add starts at a register of the tile's accumulate blocks (the registered shift or the"
+lappend table "41-bit accumulator) and ends at the data pin of one."
 if {$development} {
   lappend table "A development run: the top's netlist was written from its placed database, before its clock tree,"
   lappend table "and was timed without top parasitics. These figures check the script, not the design."
@@ -142,18 +174,36 @@ lappend table ".. list-table::"
 lappend table "   :header-rows: 1"
 lappend table ""
 lappend table "   * - instance"
-lappend table "     - worst loop slack (ps)"
-lappend table "     - startpoint"
-lappend table "     - endpoint"
+lappend table "     - running maximum (ps)"
+lappend table "     - shift and add (ps)"
+lappend table "     - shift and add startpoint"
+lappend table "     - shift and add endpoint"
 foreach row $rows {
-  lassign $row name slack startpoint endpoint
+  lassign $row name maximum_slack add_slack feedback start stop
   lappend table "   * - ``$name``"
-  lappend table "     - $slack"
-  lappend table "     - ``$startpoint``"
-  lappend table "     - ``$endpoint``"
+  lappend table "     - $maximum_slack"
+  lappend table "     - $add_slack"
+  lappend table "     - ``$start``"
+  lappend table "     - ``$stop``"
 }
 set handle [open $table_file w]
 puts $handle [join $table "\n"]
 close $handle
 elapsed report
-puts "PASS loop report: worst [lindex $worst_row 1] ps in [lindex $worst_row 0]"
+
+# Every instance must meet setup on both loops
+set missed {}
+foreach row $rows {
+  lassign $row name maximum_slack add_slack
+  if {$maximum_slack < 0} {
+    lappend missed "$name running maximum $maximum_slack ps"
+  }
+  if {$add_slack < 0} {
+    lappend missed "$name shift and add $add_slack ps"
+  }
+}
+if {[llength $missed]} {
+  fail "loop: setup missed on [join $missed {, }]"
+}
+puts "PASS loop report: running maximum worst [lindex $worst_maximum 1] ps in [lindex $worst_maximum 0],\
+  shift and add worst [lindex $worst_add 2] ps in [lindex $worst_add 0]"
