@@ -14,6 +14,7 @@ include checks/layout.mk
 include checks/flat.mk
 include checks/csrlost.mk
 include checks/assertions.mk
+include checks/powerup.mk
 include checks/views.mk
 include checks/closure.mk
 

@@ -24,6 +24,10 @@ function_checks() {
   step cases-unchanged cases_unchanged
   step check-xcheck make --no-print-directory check-xcheck
   step check-xcheck-fails make --no-print-directory check-xcheck-fails
+  step check-xcheck-generic make --no-print-directory check-xcheck-generic
+  step check-xcheck-generic-fails make --no-print-directory check-xcheck-generic-fails
+  step check-power-up make --no-print-directory check-power-up
+  step check-power-up-fails make --no-print-directory check-power-up-fails
   step assertions make --no-print-directory check-assertions
   step assertions-fails make --no-print-directory check-assertions-fails
   step signoff-top-function signoff run signoff/ctc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/so_top_function
@@ -47,6 +51,9 @@ flow_checks() {
   step check-floorplan-fails-tile make --no-print-directory check-floorplan-fails-tile
   step check-scan-tile scan_placed_tile
   step top-synth make --no-print-directory top-synth
+  step check-xcheck-netlist make --no-print-directory check-xcheck-netlist XCHECK_NETLIST=build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v
+  step check-xcheck-netlist-fails make --no-print-directory check-xcheck-netlist-fails-flag \
+    XCHECK_NETLIST=build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v
   step signoff-top-early signoff run signoff/ctc_top.toml --early build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v -j 4 --out build/ci/so_top_early
 }
 
@@ -65,7 +72,7 @@ for result in "$LOGS"/*.result; do
     failed=$((failed + 1))
   fi
 done
-expected=15
+expected=21
 if [ $((passed + failed)) -ne $expected ]; then
   echo "only $((passed + failed)) of $expected steps reported a result"
   failed=$((failed + expected - passed - failed))

@@ -28,6 +28,13 @@ step scan-top make --no-print-directory check-scan-top
 step scan-fails make --no-print-directory check-scan-fails
 step xcheck make --no-print-directory check-xcheck
 step xcheck-fails make --no-print-directory check-xcheck-fails
+step xcheck-generic make --no-print-directory check-xcheck-generic
+step xcheck-generic-fails make --no-print-directory check-xcheck-generic-fails
+step xcheck-netlist make --no-print-directory check-xcheck-netlist XCHECK_NETLIST=build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v
+step xcheck-netlist-fails make --no-print-directory check-xcheck-netlist-fails-flag \
+  XCHECK_NETLIST=build/ctc_top/results/asap7/ctc_top/base/1_2_yosys.v
+step power-up make --no-print-directory check-power-up
+step power-up-fails make --no-print-directory check-power-up-fails
 step assertions make --no-print-directory check-assertions
 step assertions-fails make --no-print-directory check-assertions-fails
 step csr-lost make --no-print-directory check-csr-lost

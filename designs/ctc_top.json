@@ -73,6 +73,7 @@
       "+test=k32",
       "+test=reset_clk",
       "+test=reset_cfg",
+      "+test=power_up_cfg_idle",
       "+test=backpressure",
       "+test=bank_hazards",
       "+test=order",

@@ -423,8 +423,9 @@ The rules below are those of the specification, sections Resets and Reset stretc
 - A domain enters reset at the second rising edge of its clock after its pin falls.
 - The cfg_clk domain leaves reset at the second rising cfg_clk edge after cfg_rst_n rises.
 - The clk domain leaves reset only once the cfg_clk side has seen the reset. cfg_clk must be
-  running and cfg_rst_n must be high for that, otherwise the clk domain stays in reset. With both
-  clocks running, only pulses shorter than about 44 ns are lengthened.
+  running and the cfg_clk domain must be out of reset for that, otherwise the clk domain stays in
+  reset. Every rst_n reset therefore lasts at least four cfg_clk cycles beyond the pin, and the
+  specification bounds its length in section Reset stretch.
 - While the clk domain is in reset, ld_ready and res_valid are low. While the cfg_clk domain is
   in reset, csr_ack is low.
 - The SDC bounds each reset pin by a maximum delay of 1,176 ps into the block and sets no hold

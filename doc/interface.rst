@@ -240,7 +240,8 @@ The next expected beat is 0 at the start of a fill and the previous beat plus 1 
   taken between the rise of the START request and its csr_ack may be accepted or dropped
   with ERROR.B_OUTSIDE.
 - The loader must send every beat of fills 0 to f-2 before the first beat of fill f.
-  Sending the fills in order always meets this, and so does overlapping only two
+  The rule counts every B beat for bank b, a wrong one included, as a beat of the fill due
+  for bank b. Sending the fills in order always meets this, and so does overlapping only two
   consecutive fills. If this rule is broken, a held beat can block a beat that the job needs,
   and the port and the job hang until rst_n.
 
@@ -283,6 +284,8 @@ The port uses a four-phase handshake on cfg_clk.
 
 While neither domain is in reset, csr_ack rises within 8 cfg_clk cycles of csr_req rising and
 falls within 8 cfg_clk cycles of csr_req falling.
+These bounds hold at any phase between the clocks while the clk period is at most a quarter of
+the cfg_clk period.
 The registers live in the clk domain, and each access is performed at one clk edge between
 the rise of csr_req and the rise of csr_ack.
 
@@ -434,7 +437,7 @@ Where requests meet
    * - beats behind a held beat
      - wait in the skid buffer, whatever their buffer
    * - START during a job
-     - ignored, ERROR.START_BUSY
+     - ignored, ERROR.START_BUSY alone, whatever the job registers hold
    * - START in the cycle in which BUSY falls
      - the order is free: the new job starts, or START is ignored with ERROR.START_BUSY
    * - START with illegal job registers
@@ -484,7 +487,7 @@ rst_n alone
 -----------
 
 The phase counts at the cfg_clk edge at which the cfg side first sees the clk domain in
-reset. A short rst_n pulse is stretched until the cfg side sees it, as the specification
+reset. Every rst_n reset is stretched until the cfg side has seen it, as the specification
 describes under "Reset stretch". While the cfg side sees the clk domain in reset, it holds
 csr_ack low.
 

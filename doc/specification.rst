@@ -259,7 +259,8 @@ Throughput
   and the rate is K/2 MACs per cycle.
 - The load port carries one word per cycle, so a fill of cols_f x W words loads in about
   cols_f x W cycles while the previous fill computes for R x cols_f x W cycles. With R = 1
-  the two are equal, and a few cycles are lost at each fill.
+  the two are equal, and a loader that offers each beat as soon as ld_ready allows loses at
+  most three cycles at each fill.
 - B beats are accepted only from START, so the first fill loads while the array waits.
   Loading A is only possible between jobs. Neither counts toward sustained throughput.
 
@@ -565,16 +566,26 @@ Without help the cfg side would never see such a reset, and a register access in
 would be acknowledged with stale data.
 We therefore stretch the clk domain's reset until the cfg side has seen it.
 
-- The clk domain's in-reset state is synchronized into cfg_clk, and the cfg side's echo of
-  it is synchronized back into clk.
-- The clk domain leaves reset at the later of the second clk edge after rst_n rises and the
-  edge at which the echo shows that the cfg side has seen this reset. An echo left over
-  from an earlier reset never releases a new one.
-- The cfg side sees the reset only while cfg_clk runs and cfg_rst_n is high. A clk-domain
-  reset therefore lasts until both hold. With both running, the echo returns at most four
-  cfg_clk cycles and three clk cycles after the domain entered reset (three cfg_clk cycles
-  when no register access is in flight, one more while the cfg side drops a request it had
-  sent), so the stretch lengthens only pulses shorter than about 44 ns.
+- The clk domain raises a flag at the first clk edge after it entered reset, and the flag is
+  synchronized into cfg_clk. While the cfg side sees the flag and is out of its own reset, it
+  toggles an echo at every cfg_clk edge, from one cfg_clk cycle after it has dropped any
+  request it had sent. The echo is synchronized back into clk.
+- From the second clk edge after rst_n rises, the clk domain follows the echo. It leaves
+  reset, and lowers the flag, once it has seen the echo low, high, low, high, low and high in
+  that order.
+- Flops without a reset can hold any value at power-up. Before the cfg reset reaches it, the
+  echo can show at most three such levels, so at least the last three levels of the sequence
+  are toggles made during this reset. Neither a level left from power-up nor an echo left
+  from an earlier reset ever releases a reset.
+- The cfg side sees the reset only while cfg_clk runs and the cfg_clk domain is out of reset.
+  A clk-domain reset therefore lasts until both hold. The clk domain stays in reset for at
+  least two cfg_clk edges, with the cfg_clk domain out of reset, after it entered reset.
+- With both clocks running and the cfg_clk domain out of reset, the clk domain leaves reset
+  at most seven cfg_clk cycles and four clk cycles after it entered reset (eight cfg_clk
+  cycles while the cfg side drops a request it had sent), or at most six cfg_clk cycles and
+  four clk cycles after the second clk edge past rst_n rising, whichever is later. Every
+  rst_n reset therefore lasts at least four cfg_clk cycles beyond the second clk edge past
+  rst_n rising.
 - cfg_rst_n needs no stretch in the other direction, since 8 cfg_clk cycles span 68 clk
   cycles.
 
@@ -1214,6 +1225,16 @@ between beats and res_ready high at random, with the A beats shuffled when A is 
        show BUSY with bank 0 loading and bank 1 full, and ERROR must stay 0. rst_n then frees
        the port, every register is checked for its reset value, and backpressure runs once
        more in order and must be exact.
+   * - power_up_cfg_idle
+     - Power-up with cfg_clk held low. rst_n rises after 40 clk cycles, cfg_clk starts 2,000
+       clk cycles later, and cfg_rst_n rises after 10 more cfg_clk cycles. ld_ready and
+       res_valid must stay low until two cfg_clk edges have passed with the cfg_clk domain
+       out of reset, and ld_ready must rise within 40 cfg_clk cycles after that. Every
+       register must then read its reset value, with ERROR at 0, and small must be exact.
+   * - power_up_running
+     - As power_up_cfg_idle, with both clocks running from power-up, rst_n rising after 8
+       clk cycles and cfg_rst_n after 8 cfg_clk cycles. Run by the power-up check only, since
+       the bench holds at most twelve runs.
 
 The workload's figure is measured at the ports.
 With t_first and t_last the cycles in which the first result of the first group and of the
@@ -1234,15 +1255,18 @@ Checks outside the bench
      - every bench run on the synthesized and final netlists from random starts
    * - four-state reset simulation
      - no control output (ld_ready, res_valid, csr_ack, each tile's out_valid) is unknown
-       after reset
+       after reset, on the RTL and on the top's synthesized netlist
+   * - power-up check
+     - power_up_running and power_up_cfg_idle from random flop values, 24 seeds each
    * - scan shift simulation
      - a pattern shifted through every chain comes out intact
    * - flat timing
      - setup and hold at SS and FF across the hierarchy, with both netlists and each
        tile's parasitics
    * - accumulate-loop report
-     - the worst loop slack of each of the eight tile instances at SS with OCV, from flat
-       timing. Every instance must meet setup.
+     - the worst setup slack of both single-cycle loops, the running maximum and the shift
+       and add, in each of the eight tile instances at SS with OCV, from flat timing. Every
+       instance must meet setup on both.
    * - floorplan check script
      - utilization, halos, pin sides, macro orientation, channel width, chains and routing
        layers of the placed design
@@ -1254,7 +1278,9 @@ Checks outside the bench
 RTL freeze
 ==========
 
-The RTL is frozen at commit bea35d2. Both levels' layouts in runs/ from tile-signoff-2 and
-top-synth-3 onwards are built from it.
+The RTL is frozen at commit bea35d2, with one later change to the top: the reset stretch
+and the clk side's register request, mended for flops that start at arbitrary values
+(runs/reset_stretch.rst). The tile's layouts in runs/ from tile-signoff-2 onwards, and the
+top's from top-synth-3 to top-signoff-6, are built from bea35d2.
 Any later change to rtl/ needs a reason from a report, a review finding or a failing test,
 named in its commit message and in a run record.

@@ -2,21 +2,15 @@
 module ctc_clk_reset (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       cfg_seen,      // cfg_clk side has seen the reset and dropped its request
+  input  logic       cfg_echo,      // toggles while the cfg_clk side sees the reset
   output logic       reset,         // clk domain in reset, to the registers
-  output logic [3:0] reset_state,   // {state, seen, released}, for the ports' own decodes
+  output logic [1:0] reset_state,   // {flag, released}, for the ports' own decodes
   output logic       reset_flag     // towards cfg_clk
 );
 
-  // State bits are {raise, clear}, and raise is the flag seen by the cfg_clk side. The unused
-  // code behaves as IDLE, which the pin leaves at power-up.
-  localparam logic [1:0] IDLE = 2'b00;
-  localparam logic [1:0] CLEAR = 2'b01;
-  localparam logic [1:0] RAISE = 2'b10;
-
   logic released;
-  logic seen;
-  logic [1:0] state;
+  logic echo;
+  logic [2:0] levels;    // echo levels matched since the pin was released
 
   ctc_sync u_pin_sync (
     .clk (clk),
@@ -24,43 +18,42 @@ module ctc_clk_reset (
     .q   (released)
   );
 
-  ctc_sync u_seen_sync (
+  ctc_sync u_echo_sync (
     .clk (clk),
-    .d   (cfg_seen),
-    .q   (seen)
+    .d   (cfg_echo),
+    .q   (echo)
   );
 
   // RESET STRETCH
-  // A reset that begins while the acknowledge of the previous one is still high first lowers
-  // the flag and waits for that acknowledge to fall, so a stale acknowledge never ends it.
+  // The flag is held high from the pin's reset and the domain stays in reset until the echo has
+  // been seen low, high, low, high, low and high after the pin was released. The cfg side toggles
+  // the echo only while it is out of its own reset and sees the flag, and its flops can hold at
+  // most three power-up levels before its reset reaches them. So the last levels of the sequence
+  // are always fresh toggles, whatever the flops held at power-up.
   always_ff @(posedge clk) begin
-    case (state)
-      CLEAR: begin
-        if (!seen) begin
-          state <= RAISE;
+    if (!released) begin
+      reset_flag <= 1'b1;
+      levels <= 3'd0;
+    end else if (reset_flag) begin
+      if (echo == levels[0]) begin
+        if (levels == 3'd5) begin
+          reset_flag <= 1'b0;
+          levels <= 3'd0;
+        end else begin
+          levels <= levels + 3'd1;
         end
       end
-      RAISE: begin
-        if (released && seen) begin
-          state <= IDLE;
-        end
-      end
-      default: begin  // IDLE
-        if (!released) begin
-          state <= seen ? CLEAR : RAISE;
-        end
-      end
-    endcase
+    end else begin
+      levels <= 3'd0;
+    end
   end
 
   ctc_reset_decode u_decode (
     .released (released),
-    .seen     (seen),
-    .state    (state),
+    .flag     (reset_flag),
     .in_reset (reset)
   );
 
-  assign reset_state = {state, seen, released};
-  assign reset_flag = state[1];
+  assign reset_state = {reset_flag, released};
 
 endmodule

@@ -9,7 +9,7 @@ module ctc_csr_port (
   input  logic [15:0] csr_wdata,       // the registers use bits 15:0
   output logic [31:0] csr_rdata,
   input  logic        clk_reset_flag,   // clk domain in reset, from clk
-  output logic        reset_seen,       // towards clk
+  output logic        reset_echo,       // towards clk
   output logic        request,          // towards clk
   output logic        request_lost,     // held with request
   output logic        request_write,    // held with request
@@ -144,13 +144,17 @@ module ctc_csr_port (
     end
   end
 
-  // Rises one cfg_clk cycle after the request has fallen, so the clk domain never leaves
-  // reset with the old request still arriving through its synchronizer.
+  // RESET ECHO
+  // Toggles while the clk domain is seen in reset, from one cfg_clk cycle after the request
+  // has fallen, so the clk domain never leaves reset with the old request still arriving
+  // through its synchronizer.
   always_ff @(posedge cfg_clk) begin
     if (!released) begin
-      reset_seen <= 1'b0;
+      reset_echo <= 1'b0;
+    end else if (clk_in_reset && !request) begin
+      reset_echo <= !reset_echo;
     end else begin
-      reset_seen <= clk_in_reset && !request;
+      reset_echo <= 1'b0;
     end
   end
 

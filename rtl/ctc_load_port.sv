@@ -2,7 +2,7 @@
 module ctc_load_port (
   input  logic         clk,
   input  logic         reset,
-  input  logic [3:0]   reset_state,        // {state, seen, released} of the reset block
+  input  logic [1:0]   reset_state,        // {flag, released} of the reset block
   input  logic         ld_valid,
   output logic         ld_ready,
   input  logic [10:0]  ld_addr,
@@ -91,8 +91,7 @@ module ctc_load_port (
   // into the skid buffer one edge after its address and data were written there.
   ctc_reset_decode u_port_decode (
     .released (reset_state[0]),
-    .seen     (reset_state[1]),
-    .state    (reset_state[3:2]),
+    .flag     (reset_state[1]),
     .in_reset (port_reset)
   );
 

@@ -41,6 +41,7 @@ module ctc_registers (
 
   logic [8:0] k_value;
   logic request_seen;
+  logic request_idle;   // request seen low since the reset
   logic capture;
   logic captured;
   logic access_lost;
@@ -72,17 +73,22 @@ module ctc_registers (
 
   // HANDSHAKE
   // The held request fields are copied once under the synchronized request and decoded from
-  // the copy, so only the synchronizer qualifies the crossing.
-  assign capture = request_seen && !acknowledge && !captured;
+  // the copy, so only the synchronizer qualifies the crossing. A request is taken only after it
+  // has been seen low since the reset, so a level left from power-up is never performed.
+  assign capture = request_seen && request_idle && !acknowledge && !captured;
   assign perform = captured;
   assign access = perform && !access_lost;
   assign write = access && access_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      request_idle <= 1'b0;
       captured <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
+      if (!request_seen) begin
+        request_idle <= 1'b1;
+      end
       captured <= capture;
       if (perform) begin
         acknowledge <= 1'b1;

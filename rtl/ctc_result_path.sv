@@ -2,7 +2,7 @@
 module ctc_result_path (
   input  logic         clk,
   input  logic         reset,
-  input  logic [3:0]   reset_state,      // {state, seen, released} of the reset block
+  input  logic [1:0]   reset_state,      // {flag, released} of the reset block
   input  logic [7:0]   tile_valid,
   input  logic [511:0] tile_data,        // tile t at [64t+63:64t]
   output logic         fifo_enable,
@@ -132,8 +132,7 @@ module ctc_result_path (
   // The head register drives res_ and two entries queue behind it.
   ctc_reset_decode u_port_decode (
     .released (reset_state[0]),
-    .seen     (reset_state[1]),
-    .state    (reset_state[3:2]),
+    .flag     (reset_state[1]),
     .in_reset (port_reset)
   );
 

@@ -31,9 +31,9 @@ module ctc_top (
 
   // RESETS AND REGISTER PORT
   logic reset;
-  logic [3:0] reset_state;
+  logic [1:0] reset_state;
   logic reset_flag;
-  logic reset_seen;
+  logic reset_echo;
   logic request;
   logic request_lost;
   logic request_write;
@@ -102,7 +102,7 @@ module ctc_top (
   ctc_clk_reset u_clk_reset (
     .clk         (clk),
     .rst_n       (rst_n),
-    .cfg_seen    (reset_seen),
+    .cfg_echo    (reset_echo),
     .reset       (reset),
     .reset_state (reset_state),
     .reset_flag  (reset_flag)
@@ -118,7 +118,7 @@ module ctc_top (
     .csr_wdata       (csr_wdata[15:0]),
     .csr_rdata       (csr_rdata),
     .clk_reset_flag  (reset_flag),
-    .reset_seen      (reset_seen),
+    .reset_echo      (reset_echo),
     .request         (request),
     .request_lost    (request_lost),
     .request_write   (request_write),

@@ -43,8 +43,8 @@ reason = "the register map has no bit above 15; the port keeps 32 bits for the h
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["acknowledge_reg", "request_reg", "reset_flag_reg", "reset_seen_reg"]
-reason = "the register handshake's request and acknowledge and the two reset-stretch flags, each one bit into a two-flop ctc_sync"
+from = ["acknowledge_reg", "request_reg", "reset_flag_reg", "reset_echo_reg"]
+reason = "the register handshake's request and acknowledge and the reset-stretch flag and its echo, each one bit into a two-flop ctc_sync"
 
 [[crossing]]
 scheme = "reset"

@@ -49,6 +49,12 @@ module ctc_top_tb;
   localparam real EDGE_CLEARANCE = 0.05;
   localparam int LONG_COLUMNS = 4097;           // columns left at START need bit 12
   localparam int LONG_FILL_COLUMNS = 256;
+  localparam int STRETCH_EXIT_LIMIT = 40;       // cfg_clk cycles from the stretch's second edge to ld_ready
+  localparam int STRETCH_ENTRY_CYCLES = 7;      // cfg_clk cycles from entry to leaving reset, 8 with a request out
+  localparam int STRETCH_RISE_CYCLES = 6;       // the same from the second clk edge past rst_n rising
+  localparam int STRETCH_CLK_CYCLES = 4;        // clk cycles added to either
+  localparam int STRETCH_LEAST_CYCLES = 4;      // cfg_clk cycles still in reset past that edge
+  localparam real CFG_PERIOD_MAX_NS = 2.0 * CFG_HALF_NS + 0.006;
   localparam logic [127:0] PAD_WORD = {4{32'h7E01_7E01}};
 
   // PORTS
@@ -134,10 +140,14 @@ module ctc_top_tb;
   end
 
   // Each cfg_clk half period is stretched by 0 to 3 ps at random, so its phase against clk never repeats.
+  bit cfg_clk_held = 1'b0;                      // stops cfg_clk low
+
   initial begin
     cfg_clk = 1'b0;
     #(3.141);
     forever begin
+      if (!cfg_clk)
+        wait (!cfg_clk_held);
       #(CFG_HALF_NS + 0.001 * $urandom_range(3));
       cfg_clk = ~cfg_clk;
     end
@@ -330,6 +340,57 @@ module ctc_top_tb;
   longint csr_ack_cycle = 0;                    // the same when its acknowledge was seen
   longint csr_ack_beats = 0;
   longint csr_ack_results = 0;
+
+  // POWER-UP MONITOR
+  // Both pins are low from time 0, so each domain is in reset from the second edge of its own clock. The clk domain
+  // must then stay in reset for two cfg_clk edges with the cfg_clk domain out of reset, which holds from the second
+  // cfg_clk edge after cfg_rst_n rises, that edge included. Outputs are judged from the edge after each domain
+  // entered reset.
+  bit power_up_watch = 1'b0;
+  int power_up_clk_edges = 0;
+  int power_up_cfg_edges = 0;
+  int cfg_released_edges = 0;                   // cfg_clk edges with cfg_rst_n high
+  int stretch_edges = 0;                        // cfg_clk edges counted by the stretch rule
+  realtime stretch_done_time = 0.0;
+  bit early_ready_reported = 1'b0;
+  bit early_result_reported = 1'b0;
+  bit early_ack_reported = 1'b0;
+  bit clk_reset_watch = 1'b0;                   // reset runs: set when the clk domain enters reset
+  int clk_reset_cfg_edges = 0;                  // cfg_clk edges counted by the stretch rule since then
+  realtime clk_reset_cfg_time = 1.0e12;         // the second of them
+
+  always @(posedge clk) begin
+    if (power_up_watch && power_up_clk_edges >= 2 && stretch_edges < 2) begin
+      if (ld_ready && !early_ready_reported) begin
+        fail($sformatf("ld_ready high at power-up after %0d of the two cfg_clk edges with the cfg_clk domain out of reset",
+                       stretch_edges));
+        early_ready_reported = 1'b1;
+      end
+      if (res_valid && !early_result_reported) begin
+        fail($sformatf("res_valid high at power-up after %0d of the two cfg_clk edges with the cfg_clk domain out of reset",
+                       stretch_edges));
+        early_result_reported = 1'b1;
+      end
+    end
+    power_up_clk_edges++;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (power_up_watch && power_up_cfg_edges >= 2 && csr_requests_made == 0 && csr_ack && !early_ack_reported) begin
+      fail("csr_ack high after power-up with no request made");
+      early_ack_reported = 1'b1;
+    end
+    power_up_cfg_edges++;
+    cfg_released_edges = cfg_rst_n ? cfg_released_edges + 1 : 0;
+    if (power_up_watch && power_up_clk_edges >= 2 && cfg_released_edges >= 2 && stretch_edges < 2) begin
+      stretch_edges++;
+      stretch_done_time = $realtime;
+    end
+    if (clk_reset_watch && cfg_released_edges >= 2 && clk_reset_cfg_edges < 2) begin
+      clk_reset_cfg_edges++;
+      clk_reset_cfg_time = $realtime;
+    end
+  end
 
   // CASE FILES
   logic [31:0]  job_lines [0:15];
@@ -747,20 +808,24 @@ module ctc_top_tb;
     fork
       bench.serve_registers();
     join_none
-    bench.power_up();
+    // The power-up runs drive the clocks and pins from time 0 themselves.
+    if (test_name != "power_up_running" && test_name != "power_up_cfg_idle")
+      bench.power_up();
     case (test_name)
-      "workload":     bench.test_workload();
-      "specials":     bench.test_specials();
-      "shapes":       bench.test_shapes();
-      "k4":           bench.test_k4();
-      "k32":          bench.test_k32();
-      "reset_clk":    bench.test_reset_clk();
-      "reset_cfg":    bench.test_reset_cfg();
-      "backpressure": bench.test_backpressure();
-      "bank_hazards": bench.test_bank_hazards();
-      "order":        bench.test_order();
-      "loader_rule":  bench.test_loader_rule();
-      default:        abort($sformatf("unknown test %s", test_name));
+      "power_up_running":  bench.test_power_up_running();
+      "power_up_cfg_idle": bench.test_power_up_cfg_idle();
+      "workload":          bench.test_workload();
+      "specials":          bench.test_specials();
+      "shapes":            bench.test_shapes();
+      "k4":                bench.test_k4();
+      "k32":               bench.test_k32();
+      "reset_clk":         bench.test_reset_clk();
+      "reset_cfg":         bench.test_reset_cfg();
+      "backpressure":      bench.test_backpressure();
+      "bank_hazards":      bench.test_bank_hazards();
+      "order":             bench.test_order();
+      "loader_rule":       bench.test_loader_rule();
+      default:             abort($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
     finish_run();

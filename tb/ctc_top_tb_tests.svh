@@ -814,10 +814,9 @@
 
     // RESET EPISODES
     realtime reset_e2_time = 1.0e12;
-    realtime reset_c1_time = 1.0e12;
-    realtime reset_c3_time = 1.0e12;
     realtime reset_r2_time = 1.0e12;
     longint reset_r2_cycle = 0;
+    bit reset_request_out = 1'b0;
     longint reset_beats_before = 0;
     logic [10:0] reset_held_address = '0;
 
@@ -829,11 +828,15 @@
 
     // Drops rst_n now for at least low_ns and returns at the second clk edge after it rises. From the third edge
     // on, only the beat on offer at the port stays queued, so it is held across the reset.
+    // csr_req high at the first cfg_clk edge after the third clk edge marks an access that may have been sent
+    // towards clk before the cfg side saw the reset, which gives the stretch one more cfg_clk cycle.
     task automatic reset_clk_domain(input real low_ns);
       reset_e2_time = 1.0e12;
-      reset_c1_time = 1.0e12;
-      reset_c3_time = 1.0e12;
       reset_r2_time = 1.0e12;
+      reset_request_out = 1'b0;
+      clk_reset_watch = 1'b0;
+      clk_reset_cfg_edges = 0;
+      clk_reset_cfg_time = 1.0e12;
       clear_of_clk_edge();
       rst_n = 1'b0;
       fork
@@ -841,6 +844,7 @@
           @(posedge clk);
           @(posedge clk);
           reset_e2_time = $realtime;
+          clk_reset_watch = 1'b1;
           @(posedge clk);
           reset_beats_before = beats_taken;
           while (load_queue.size() > 1)
@@ -851,10 +855,7 @@
           expected_queue.delete();
           idle_result_reported = 1'b0;
           @(posedge cfg_clk);
-          reset_c1_time = $realtime;
-          @(posedge cfg_clk);
-          @(posedge cfg_clk);
-          reset_c3_time = $realtime;
+          reset_request_out = csr_req;
         end
       join_none
       #(low_ns);
@@ -866,30 +867,47 @@
       reset_r2_time = $realtime;
     endtask
 
-    // The beat held across the reset is taken in the first cycle the clk domain is out of reset: the cycle after
-    // the later of the second edge past rst_n rising and the echo from the cfg side, which returns at most four
-    // cfg_clk cycles and three clk cycles after the domain entered reset.
+    // The beat held across the reset is taken at the first edge after the clk domain leaves reset. The latest
+    // release allows every cfg_clk cycle its 6 ps of stretch, and the earliest allows none.
     task automatic check_first_beat_after_reset(output logic [31:0] errors_expected);
       longint start = cycle;
-      realtime echo;
-      realtime bound;
+      int entry_cycles;
+      realtime left_time;
+      realtime earliest;
+      realtime latest;
+      realtime from_rise;
       while (reset_r2_time > 1.0e11 || beats_taken == reset_beats_before) begin
         @(posedge clk);
         if (cycle - start > 4000)
           abort("the beat held across the reset was never taken");
       end
-      $display("reset_clk: held beat taken %0d cycles after the second edge past rst_n rising, %0.3f ns after entry",
-               last_beat_cycle - reset_r2_cycle, last_beat_time - reset_e2_time);
-      if (last_beat_time <= reset_c1_time)
-        fail("the clk domain left reset before the cfg side could have seen it");
-      echo = reset_e2_time + 4.0 * (2.0 * CFG_HALF_NS + 0.003) + 3.0 * clk_period_ns;
-      bound = (echo > reset_r2_time) ? echo : reset_r2_time;
-      if (last_beat_time > bound + clk_period_ns + 0.01)
-        fail($sformatf("the clk domain left reset %0.3f ns after entering it, later than the echo and rst_n allow (%0.3f ns)",
-                       last_beat_time - clk_period_ns - reset_e2_time, bound - reset_e2_time));
-      if (echo + clk_period_ns < reset_r2_time && last_beat_cycle != reset_r2_cycle + 1)
-        fail($sformatf("held beat taken %0d cycles after the second edge past rst_n rising, not 1",
-                       last_beat_cycle - reset_r2_cycle));
+
+      // bounds
+      left_time = last_beat_time - clk_period_ns;
+      entry_cycles = reset_request_out ? STRETCH_ENTRY_CYCLES + 1 : STRETCH_ENTRY_CYCLES;
+      earliest = reset_r2_time + STRETCH_LEAST_CYCLES * 2.0 * CFG_HALF_NS;
+      if (clk_reset_cfg_time > earliest)
+        earliest = clk_reset_cfg_time;
+      latest = reset_e2_time + entry_cycles * CFG_PERIOD_MAX_NS;
+      from_rise = reset_r2_time + STRETCH_RISE_CYCLES * CFG_PERIOD_MAX_NS;
+      if (from_rise > latest)
+        latest = from_rise;
+      latest += STRETCH_CLK_CYCLES * clk_period_ns;
+      $display("%s: held beat taken %0d cycles after the second edge past rst_n rising, %0.3f ns after entry",
+               test_name, last_beat_cycle - reset_r2_cycle, last_beat_time - reset_e2_time);
+      $display("%s: left reset %0.3f ns after entry, %0.3f to %0.3f ns allowed (%0d cfg_clk cycles from entry)",
+               test_name, left_time - reset_e2_time, earliest - reset_e2_time, latest - reset_e2_time, entry_cycles);
+
+      if (left_time < clk_reset_cfg_time)
+        fail($sformatf("the clk domain left reset %0.3f ns after entry, before its second cfg_clk edge (%0.3f ns)",
+                       left_time - reset_e2_time, clk_reset_cfg_time - reset_e2_time));
+      if (left_time < reset_r2_time + STRETCH_LEAST_CYCLES * 2.0 * CFG_HALF_NS - 0.01)
+        fail($sformatf("the clk domain left reset %0.3f ns after the second edge past rst_n rising, under %0d cycles",
+                       left_time - reset_r2_time, STRETCH_LEAST_CYCLES));
+      if (left_time > latest + 0.01)
+        fail($sformatf("the clk domain left reset %0.3f ns after entering it, later than the stretch allows (%0.3f ns)",
+                       left_time - reset_e2_time, latest - reset_e2_time));
+
       if (reset_held_address[10:7] >= BUFFER_UNMAPPED_FIRST)
         errors_expected = ERROR_UNMAPPED;
       else if (reset_held_address[10])
@@ -1216,4 +1234,70 @@
       check_register(ADDR_ERROR, 32'h0, "ERROR after cfg_rst_n");
       check_register(ADDR_RESULTS, 32'(results_since_reset), "RESULTS after cfg_rst_n");
       check_register(ADDR_BEATS, 32'(beats_since_reset), "BEATS after cfg_rst_n");
+    endtask
+
+    // POWER-UP
+    // Flops without a reset start at arbitrary values, so a single run shows a fault of the stretch only from some
+    // starts. The monitor in the bench judges ld_ready, res_valid and csr_ack meanwhile, and no register access is
+    // made until ld_ready rises.
+    task automatic power_up_pins();
+      power_up_watch = 1'b1;
+      csr_req = 1'b0;
+      csr_write = 1'b0;
+      csr_addr = '0;
+      csr_wdata = '0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+    endtask
+
+    // Waits for ld_ready after the stretch's second edge, then checks the registers and runs a small job.
+    task automatic leave_power_up();
+      realtime rise_time;
+      wait (stretch_edges == 2);
+      while (!ld_ready) begin
+        @(posedge clk);
+        if ($realtime - stretch_done_time > STRETCH_EXIT_LIMIT * 2.0 * CFG_HALF_NS)
+          abort($sformatf("ld_ready still low %0d cfg_clk cycles after the cfg_clk domain could see the reset",
+                          STRETCH_EXIT_LIMIT));
+      end
+      rise_time = $realtime;
+      $display("%s: ld_ready high at %0.3f ns, %0.3f ns after the second cfg_clk edge of the stretch", test_name,
+               rise_time, rise_time - stretch_done_time);
+
+      check_reset_values(32'h0, "after power-up");
+      load_gap_percent = 0;
+      ready_mode = READY_HIGH;
+      run_case("small");
+      check_register(ADDR_N, job_n, "N after the first job");
+    endtask
+
+    // Both clocks run from time 0. rst_n rises after 8 clk cycles, before cfg_rst_n, so without the stretch the
+    // clk domain would leave reset while the cfg_clk domain is still in its own.
+    task automatic test_power_up_running();
+      power_up_pins();
+      #(8.0 * clk_period_ns + 0.4);
+      clear_of_clk_edge();
+      rst_n = 1'b1;
+      #(16.0 * CFG_HALF_NS + 3.0 - $realtime);
+      cfg_rst_n = 1'b1;
+      leave_power_up();
+    endtask
+
+    // cfg_clk stays low until 2,000 clk cycles after rst_n rises.
+    task automatic test_power_up_cfg_idle();
+      cfg_clk_held = 1'b1;
+      power_up_pins();
+      wait_clk(40);
+      #(clk_period_ns * 0.4);
+      rst_n = 1'b1;
+      wait_clk(2000);
+      if (power_up_cfg_edges != 0)
+        abort("cfg_clk ran while it was held");
+      cfg_clk_held = 1'b0;
+      repeat (10) @(posedge cfg_clk);
+      #(2.3);
+      cfg_rst_n = 1'b1;
+      leave_power_up();
     endtask

@@ -5,7 +5,7 @@ module ctc_top_xcheck;
   localparam real CLK_PERIOD = 1.176;
   localparam real CFG_PERIOD = 10.0;
   localparam real CFG_PHASE = 3.7;          // cfg_clk's first edge, away from any clk edge
-  localparam int RESET_CYCLES = 10;         // cfg_clk cycles with both pins low
+  localparam int RESET_CYCLES = 21;         // cfg_clk cycles with both pins low, over 200 ns
   localparam int CHECKED_CYCLES = 400;      // clk cycles checked after the first reset
   localparam int RESET_AGAIN_CYCLES = 12;   // clk cycles of the second rst_n pulse
   localparam int CHECKED_AFTER_AGAIN = 150;
@@ -157,9 +157,10 @@ module ctc_top_xcheck;
   end
 
   // EXIT TIMES
-  // The clk domain leaves reset at the later of the second clk edge after rst_n rises and the
-  // echo from the cfg_clk side, which returns within four cfg_clk and three clk cycles of the
-  // later of the clk domain entering reset and the cfg_clk domain leaving it.
+  // The clk domain leaves reset within seven cfg_clk and four clk cycles of the later of the clk
+  // domain entering reset and the cfg_clk domain leaving it, or within six cfg_clk and four clk
+  // cycles of the second clk edge after rst_n rises, whichever is later. No register access is
+  // in flight at either reset, so the longer bound for a dropped request does not apply.
   task automatic wait_edges(input logic on_cfg, input int count);
     repeat (count) begin
       if (on_cfg)
@@ -175,7 +176,8 @@ module ctc_top_xcheck;
 
   task automatic wait_clk_exit(input realtime clk_entry, input realtime cfg_exit, input realtime pin_exit);
     realtime due;
-    due = later(pin_exit, later(clk_entry, cfg_exit) + 4 * CFG_PERIOD + 3 * CLK_PERIOD);
+    due = later(later(clk_entry, cfg_exit) + 7 * CFG_PERIOD + 4 * CLK_PERIOD,
+                pin_exit + 6 * CFG_PERIOD + 4 * CLK_PERIOD);
     while ($realtime < due)
       @(posedge clk);
     @(negedge clk);
