@@ -5,7 +5,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_TILES := 8
 FLAT_LOOP_BLOCKS := u_real_accumulate u_imag_accumulate
-FLAT_MAXIMUM_REGISTER := u_exponent/exponent
+FLAT_MAXIMUM_REGISTER := exponent
 
 # INPUTS
 # Both levels' final results. FLAT_DEVELOPMENT=1 names the development mode, which times a netlist written from a

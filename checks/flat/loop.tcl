@@ -17,8 +17,9 @@ if {$maximum_register eq ""} {
 
 # LOOP REGISTERS
 # The tile's netlist keeps each block's name in its cells' names (u_real_accumulate/accumulator[0]_reg). The
-# running maximum is u_exponent/exponent[*]_reg, fed back through the compare and its select. The shift and add
-# starts at a register of the accumulate blocks (the registered shift or the accumulator) and ends at one.
+# running maximum's register is u_exponent's output, so it takes the tile's net name (exponent[0]_reg), and its
+# D pin is fed from u_exponent.exponent_next through the compare and its select. The shift and add starts at a
+# register of the accumulate blocks (the registered shift or the accumulator) and ends at one.
 set registers {}
 foreach register [all_registers -cells] {
   dict set registers [get_full_name $register] $register
@@ -29,7 +30,8 @@ proc relative {tile pin_name} {
   return [file dirname $name]
 }
 
-# Worst path from the registers to their own data pins: {slack path_end}, or {} when there is none
+# Worst path from the registers to their own data pins: {slack report startpoint endpoint}. The path is read out
+# here, since the next search frees it.
 proc worst_loop {name what loop_registers} {
   set data_pins [get_pins -quiet -of_objects $loop_registers -filter "name == D"]
   if {[llength $data_pins] != [llength $loop_registers]} {
@@ -49,17 +51,15 @@ proc worst_loop {name what loop_registers} {
   if {![string is double -strict $slack] || abs($slack) > 1e9} {
     fail "loop: no finite $what slack in $name"
   }
-  return [list $slack $worst]
-}
-
-proc path_text {name path_end} {
   sta::redirect_string_begin
-  sta::report_path_ends [list $path_end]
+  sta::report_path_ends [list $worst]
   set text [sta::redirect_string_end]
   if {[string trim $text] eq ""} {
-    fail "loop: empty path report in $name"
+    fail "loop: empty $what path report in $name"
   }
-  return $text
+  set startpoint [relative $name [get_full_name [get_property $worst startpoint]]]
+  set endpoint [relative $name [get_full_name [get_property $worst endpoint]]]
+  return [list $slack $text $startpoint $endpoint]
 }
 
 set rows {}
@@ -96,12 +96,10 @@ foreach name $tile_names {
     fail "loop: no registers of $loop_blocks in $name"
   }
 
-  lassign [worst_loop $name running-maximum $maximum_registers] maximum_slack maximum_end
-  lassign [worst_loop $name shift-and-add $add_registers] add_slack add_end
-  dict set paths $name maximum [path_text $name $maximum_end]
-  dict set paths $name add [path_text $name $add_end]
-  set add_start [relative $name [get_full_name [get_property $add_end startpoint]]]
-  set add_stop [relative $name [get_full_name [get_property $add_end endpoint]]]
+  lassign [worst_loop $name running-maximum $maximum_registers] maximum_slack maximum_text
+  lassign [worst_loop $name shift-and-add $add_registers] add_slack add_text add_start add_stop
+  dict set paths $name maximum $maximum_text
+  dict set paths $name add $add_text
 
   # The accumulator's own feedback, through the shifter and the adder
   set feedback ""

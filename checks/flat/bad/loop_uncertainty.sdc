@@ -1,2 +1,3 @@
-# A clock uncertainty of most of the period, so that every loop misses setup and the report must fail.
-set_clock_uncertainty -setup 1.000 [get_clocks clk]
+# A setup uncertainty of most of the period (ps, as the kit's units are), so that every loop misses setup and the
+# report must fail.
+set_clock_uncertainty -setup 1000 [get_clocks clk]
