@@ -62,8 +62,116 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# SLEW
+# repair_design times nets that have extracted parasitics by wire load models and leaves long wires over the limit.
+# Each signal pin still over its limit therefore gets a buffer of its own: a load pin a repeater halfway between its
+# net's driver and itself, driving it alone, and a driver pin a buffer beside it that takes all its loads. Clock
+# nets are left alone: a new net is timed without its wire until the final report extracts it, and repeaters on
+# three clock nets of the base layout took 119 ps of wire out of the tree, so that setup repair then missed by
+# 17.5 ps and hold repair stopped on RSZ-0060 at -71.5 ps.
+proc eco_pin_centre {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set slew_pins {}
+foreach line [split $slew_text "\n"] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco_close: no pin $pin_name of the slew report in the block"
+    }
+    lappend slew_pins $iterm
+  } elseif {[string match *VIOLATED* $line]} {
+    error "eco_close: unparsed line of the slew report: $line"
+  }
+}
+set repeaters 0
+foreach iterm $slew_pins {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set buffer_cell BUFx12f_ASAP7_75t_L
+  set name eco_slew_$repeaters
+  set net_pins [get_pins [iterm_name $driver]]
+  if {[$iterm isOutputSignal]} {
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins [iterm_name $load]]
+      }
+    }
+    insert_buffer -net [get_nets -of_objects $net_pins] -load_pins $loads -buffer_cell $buffer_cell \
+      -location [eco_pin_centre $iterm] -buffer_name $name -net_name ${name}_net
+  } else {
+    lassign [eco_pin_centre $driver] dx dy
+    lassign [eco_pin_centre $iterm] lx ly
+    insert_buffer -net [get_nets -of_objects $net_pins] -load_pins [get_pins [iterm_name $iterm]] \
+      -buffer_cell $buffer_cell -location [list [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  incr repeaters
+}
+puts $summary "slew_pins [llength $slew_pins]"
+puts $summary "slew_repeaters $repeaters"
+flush $summary
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 12 -setup_margin 0 -max_buffer_percent 5
+
+# HOLD AT THE TILES' OUTPUTS
+# repair_timing left hold misses of up to 34 ps at FF on paths from a tile's output pin into the result chains,
+# whose setup at SS has over 800 ps to spare: the tiles are clocked early by their insertion delay, and the
+# resizer puts no buffer on a net that a block drives. Each endpoint still short of the margin gets buffers in
+# front of its pin, one per 10 ps, unless its setup at SS has less than three times that to spare.
+set hold_margin 12.0
+set hold_step 10.0
+set hold_cell BUFx2_ASAP7_75t_L
+set hold_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set short {}
+  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1 \
+                 -slack_max $hold_margin -sort_by_slack] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin direction] eq "input"} {
+      lappend short [list $pin [sta::time_sta_ui [$end slack]]]
+    }
+  }
+  puts $summary "hold_pass$pass endpoints [llength $short]"
+  if {![llength $short]} {
+    break
+  }
+  foreach item $short {
+    lassign $item pin slack
+    set count [expr {int(ceil(($hold_margin - $slack) / $hold_step))}]
+    set setup_end [lindex [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1] 0]
+    if {$setup_end eq "" || [sta::time_sta_ui [$setup_end slack]] < 3 * $count * $hold_step} {
+      continue
+    }
+    set location [eco_pin_centre [sta::sta_to_db_pin $pin]]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      set name eco_hold_$hold_buffers
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $hold_cell \
+        -location $location -buffer_name $name -net_name ${name}_net
+      incr hold_buffers
+    }
+  }
+}
+puts $summary "hold_buffers $hold_buffers"
 eco_report repaired
 
 # PLACEMENT
@@ -91,13 +199,13 @@ check_placement -verbose
 puts $summary "cells_placed $fresh"
 
 # ROUTE
-# Every signal net loses its wires and is routed again on the incremental global route's guides. A route of the
+# Every signal net, and every clock net that the ECO changed, loses its wires and is routed again on the incremental global route's guides. A route of the
 # changed nets alone stopped on DRT-1231 (a pin with no access point) at cells and nets that the ECO had not touched
 # (top-eco-14), and routing every net from its guides has routed clean in each ECO round since.
 set changed 0
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set pins {}
@@ -110,8 +218,13 @@ foreach net [$block getNets] {
     }
   }
   set name [$net getName]
-  if {$moved || ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort $pins]} {
+  set net_changed [expr {$moved || ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort $pins]}]
+  if {$net_changed} {
     incr changed
+  }
+  # A clock net keeps its wires unless its pins changed or moved
+  if {[$net getSigType] eq "CLOCK" && !$net_changed} {
+    continue
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
