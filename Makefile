@@ -35,3 +35,4 @@ pictures:
 	$(call picture,build/ctc_tile/results/asap7/ctc_tile/base/6_final.odb,doc/images/ctc_tile.png,400x400)
 	$(call picture,build/ctc_top/results/asap7/ctc_top/base/3_place.odb,doc/images/ctc_top_placed.png,900x)
 	$(call picture,$(TOP_FINAL)/6_final.odb,doc/images/ctc_top.png,900x)
+	$(call picture,$(TOP_RESULTS)/base/6_final.odb,doc/images/ctc_top_base.png,900x)

@@ -583,7 +583,8 @@ We therefore stretch the clk domain's reset until the cfg side has seen it.
 - With both clocks running and the cfg_clk domain out of reset, the clk domain leaves reset
   at most seven cfg_clk cycles and four clk cycles after it entered reset (eight cfg_clk
   cycles while the cfg side drops a request it had sent), or at most six cfg_clk cycles and
-  four clk cycles after the second clk edge past rst_n rising, whichever is later. Every
+  four clk cycles after the second clk edge past rst_n rising, whichever is later. This
+  holds too for a reset that begins while the echo of the previous one still toggles. Every
   rst_n reset therefore lasts at least four cfg_clk cycles beyond the second clk edge past
   rst_n rising.
 - cfg_rst_n needs no stretch in the other direction, since 8 cfg_clk cycles span 68 clk

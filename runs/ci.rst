@@ -2,7 +2,7 @@
 CI
 ==
 
-``bash .ci/run`` in a fresh clone with an empty HOME (13 steps, 15 from c6f8483 with the bound assertions and their fault patches). Each run passed all of its steps.
+``bash .ci/run`` in a fresh clone with an empty HOME (13 steps, 15 from c6f8483 with the bound assertions and their fault patches, 21 from 7b9cfce with the power-up runs and the four-state netlist checks). Each run passed all of its steps.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +52,6 @@ CI
    * - aef1706
      - 13
      -
+   * - 7b9cfce
+     - 15
+     - the top's tree and global route; 21 steps

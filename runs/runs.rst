@@ -646,8 +646,40 @@ and corner with extracted parasitics.
      -
      -
      - pass: tile 26,834 cells, 5,909.3 um2 die; top 19,148 cells, 108,872.7 um2 die
+   * - top-relayout-1
+     - the top laid out anew after the reset-stretch repair (7b9cfce's RTL, 72ed4c1's flow): synthesis to final report at 12 threads, tree 14 min, global route 55 min, detailed route 41 min
+     - -66.71
+     - -11,279
+     - -66.22 (FF)
+     - 0
+     - 0
+     - 47,521 cells after global route (about 11,800 of them added by its hold repair); 10 slew pins, 3 on clock nets
+   * - top-eco-16
+     - the ECO round (eco_close.tcl at ea9dceb) on top-relayout-1: repairs, then a detailed route of every signal net (45 min); stopped during its second route of the marker's net
+     - +0.07 before the route
+     -
+     - -8.30 (FF) before the route
+     - 0
+     - 1 (M6 spacing, net11237)
+     - 3,905 cells placed (24 hold buffers at the tiles' outputs, 2 slew repeaters); 3 clock pins over the slew limit
+   * - tile-signoff-6
+     - the tile rebuilt on a new machine beside the top, full sign-off at 7b9cfce
+     - +15.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - SIGNOFF PASS, every figure equal to tile-signoff-2's
+   * - top-signoff-7
+     - full sign-off of top-relayout-1 (-D variant=base), signoff 1.6d: SIGNOFF FAIL on slack, electrical, clocks and record, gatesim open on its 'tool:' row; DRC (226 of 1,128 windows), LVS, routing, equivalence, IR and power pass
+     - -66.7
+     - -10,014 (flat)
+     - -63.5 (FF)
+     -
+     - 0
+     - 4,202.4 um2 of cells, IR 1.83%, 127.6 mW at TT
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the
-checks on its layout), top_closure.rst (the second path), tile_signoff.rst, top_signoff.rst, flat_timing.rst and loop_report.rst.
+checks on its layout), top_closure.rst (the second path), reset_stretch.rst and top_relayout.rst (the reset-stretch repair and the top's new layout), tile_signoff.rst, top_signoff.rst, flat_timing.rst and loop_report.rst.
 Sign-off's own figures are in signoff.csv.

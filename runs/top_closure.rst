@@ -6,7 +6,8 @@ The first path of the top (flow variant base, five ECO rounds eco to eco5 and th
 only the gatesim 'tool:' row open (top-signoff-6), but its ECO does work that belongs to earlier stages, and each of
 its rounds routes every signal net again. The second path (flow variant base2, ``make top2-*``, settings in
 flow/ctc_top/base2.mk) starts from the same synthesised netlist and takes each class of miss back to the stage that
-causes it. These are its records.
+causes it. These are its records. Its settings became the top's own flow at 72ed4c1, and the top was laid out on
+it after the reset-stretch repair (runs/top_relayout.rst).
 
 Causes on the first path
 ========================

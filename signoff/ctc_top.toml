@@ -4,8 +4,8 @@ design = "designs/ctc_top.json"
 # The top holds eight tile netlists under its own, and its tools take several times a block's.
 patience = 3
 
-# The layout is the flow variant of the closing Vt swap after the ECO's last round (eco_vt); -D variant=NAME judges
-# another one while working.
+# The layout is the flow variant of the Vt swap after the ECO round (eco_vt); -D variant=NAME judges another one
+# while working.
 [vars]
 variant = "eco_vt"
 

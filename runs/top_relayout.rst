@@ -1,0 +1,148 @@
+=====================
+Top, laid out anew
+=====================
+
+The reset-stretch repair (runs/reset_stretch.rst) changed the top's RTL, so the top was synthesized and laid out
+again on a new machine, from an empty build folder, with ``make top`` at 7b9cfce's RTL (runs top-relayout-1, at
+72ed4c1's scripts, and top-eco-16, at ea9dceb's). The tile was rebuilt beside it from its unchanged inputs and
+signed off again (tile-signoff-6). The layout is not finished: the ECO round's route stopped on two markers, and
+the base layout's sign-off (top-signoff-7) fails.
+
+The layout follows the path that flow variant base2 tried (runs/top_closure.rst), now the top's own flow: the grid
+step adds the rail stacks and an M6 blockage along the tiles' edges, repairs aim 20% under the slew and capacitance
+limits, the tree stage is flow/ctc_top/cts_balance.tcl, clocks are routed from M5, and one ECO round
+(flow/scripts/eco_close.tcl) and the Vt swap (flow/scripts/eco_vt.tcl) close it. The five-round ECO of the earlier
+layout (flow/scripts/eco.tcl) left the build; it runs at f498812.
+
+Base layout
+===========
+
+Each stage at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - synthesis, floorplan, placement
+     - about 9
+     - 69 rail stacks added, none missing; M6 blocked along 32 tile edges
+   * - tree (cts_balance.tcl)
+     - 14
+     - setup -11.35 ps, hold -7.21 ps on placement parasitics; 2,021 hold buffers
+   * - global route and repair
+     - 55
+     - no overflow; setup -68.91 ps, hold -24.95 ps; hold repair added about 11,800 cells in 2,677 s
+   * - detailed route
+     - 41
+     - 11,109 markers after the first pass, none after the last
+   * - final report
+     - 4
+     - setup -66.71 ps (368 endpoints), hold -66.22 ps (789 endpoints), 10 pins over the slew limit
+
+The flow's final report times scan_en as a clk input. Without it (the ECO's reading of the functional SDC) the base
+layout read setup -66.71 ps at SS and hold -63.55 ps at FF.
+
+What the base layout showed
+---------------------------
+
+- The clock wires of the top's register tree came out much slower routed than the tree stage estimated them on
+  M5. The wire from clock_trunk_delay_0 to clkbuf_0_clk took 90.9 ps and reached the buffer at 274 ps of slew, and
+  the wire from clkbuf_1_0_0_clk to clkbuf_split_3_4_0 took 119.5 ps at 359 ps of slew (SS). On placement
+  parasitics the same stages read 31.1 and 78.7 ps. Three clock buffer inputs are over the 320 ps limit.
+- The top's registers are therefore clocked late against the tiles' trunk taps: at FF, u_result_path's
+  north_data[0][4] register is clocked at 467.3 ps while tile 0's clock pin sees 185.0 ps, which leaves paths from
+  the tiles' outputs into the result chains short of hold by up to 112 ps at global route, with over 800 ps of
+  setup to spare at SS.
+- The reset net from u_clk_reset's decode to every register's synchronous reset is the worst setup path at SS
+  (-66.71 ps): it leaves u_clk_reset.released_reg at 626.6 ps, on one of the late leaves.
+- repair_timing puts no hold buffer on a net that a tile drives, so such hold misses outlast its passes.
+
+ECO round
+=========
+
+The ECO round (flow/scripts/eco_close.tcl) repairs slew, setup and hold, adds a repeater for each signal pin still
+over the slew limit and hold buffers at the tiles' outputs, places the new cells around the locked rest and routes
+every signal net again on its guides.
+
+A first try put repeaters on the three slow clock nets too. Their new nets are timed without wire until the final
+report extracts them, which took 119 ps of wire out of the tree: setup repair then ended at -17.5 ps, and hold
+repair stopped on RSZ-0060 at -71.5 ps. Clock nets are left alone since, and their three pins stay over the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading (ECO's own, functional SDC)
+     - base layout
+     - after repairs, before routing
+   * - setup at SS (ps)
+     - -66.71
+     - +0.07
+   * - hold at FF (ps)
+     - -63.55
+     - -8.30
+   * - pins over the slew limit
+     - 10
+     - 3 (clock nets)
+   * - cells placed by the round
+     -
+     - 3,905 (24 of them hold buffers at the tiles' outputs, 2 slew repeaters)
+   * - nets routed again
+     -
+     - 35,938 (7,147 changed)
+
+The route left one marker after its 64 passes, and the round's second route of that net left two::
+
+    violation type: Metal Spacing
+        srcs: obstruction:  net:net11237
+        bbox = (10.2830, 141.8880) - (10.3500, 141.9200) on Layer M6
+    violation type: Metal Spacing
+        srcs: obstruction:  net:net11237
+        bbox = (10.2830, 143.1040) - (10.3500, 143.1360) on Layer M6
+
+The obstruction is the M6 blockage that the grid step puts along tile 0's west edge (x 10.35 to 10.80 um). net11237
+joins a hold buffer and a load-port register west of the tile, and its rerouted M6 wire runs beside the blockage
+closer than M6's spacing. The base route, on the same blockage, was clean. The round stops with its database in
+6_0_eco_violations.odb, so the Vt swap and a sign-off of the finished layout did not run. The second route of the
+marker's net took 20 minutes, since each pass of the router covers the whole die.
+
+Sign-off of the base layout
+===========================
+
+``signoff run signoff/ctc_top.toml -D variant=base`` (top-signoff-7, signoff 1.6d) judged the base layout, the first
+layout of the repaired RTL. It fails, as the base layout was expected to:
+
+.. code-block:: text
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 10 pins over; worst _33720_/A 0.4184 ns (at most 0.32), _34126_/ENA 0.3901 ns
+    FAIL  slack        27 of 36 items passed
+            fail setup/func/SS: -0.066712 ns (at least 0), u_clk_reset.released_reg/QN to u_registers.beats[30]_reg/D;
+                 320 of 10813 endpoints miss
+            fail hold/func/FF: -0.063546 ns (at least 0), g_a_stage[0].u_a_stage.buffer_read_reg/QN to
+                 g_tile[5].u_a_buffer.u_sram.u_ram/ce_in; 864 of 10749 endpoints miss
+    FAIL  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.093824 ns (at most 0.0588); 498 of 681 port registers over
+            fail slew/func/TT: 157.4 ps (at most 60), u_load_port.write_select[6]_reg/CLK; 17 of 3268 pins over
+    OPEN  gatesim      23 of 24 items passed
+
+LVS, routing, equivalence, crossings, grid, IR, power, structure, constraints, the bench, coverage (99.4% lines,
+99.5% branches) and mutants (28 of 30, 19 of 20 control, the survivors 15, 24 and 91 as before) pass. Gate
+simulation passes every run on the synthesized and final netlists from three random starts and from all ones,
+power_up_cfg_idle included, but the 'tool:' row of reset_clk on the final netlist, which fails as on every layout
+before. The own checks on the base layout: ``make check-csr-lost`` (3 of 3 cases), ``make check-scan-top`` (72
+chains, 22,740 flops), ``make check-clock-gates-top`` and ``make layout-figures-top`` (34,356 logic cells, SLVT
+0.68%, channels at most 11.88 um) pass. Flat timing on it (runs/flat_timing.rst) reads setup -66.7 ps at SS and hold
+-63.5 ps at FF, and the loop report 529.0 ps on the running maximum and 248.1 ps on the shift and add in every
+instance (runs/loop_report.rst).
+
+Not done
+========
+
+- The ECO round's marker beside the M6 blockage is not mended, so the top has no finished layout of the repaired
+  RTL, no Vt swap and no sign-off of its final layout.
+- The slow clock wires are not explained. The tree stage estimates clock wires on M5 (flow/ctc_top/rc.tcl), and the
+  same flow on the second path's trial (top2-cts-5, variant base2b) had kept 96.0% of the registers within 60 ps of
+  their mean at global route.
+- ``make signoff`` has not run on the new flow.
