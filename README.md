@@ -8,7 +8,7 @@ The array sustains 32 complex MACs per cycle within a job for K of 64 or more.
 ![ctc_top, routed](doc/images/ctc_top.png)
 
 The top above is 466.6 x 233.3 um: two rows of four tiles, the lower row mirrored, each A SRAM beside its tile, the B banks in the centre column and the result FIFO at the east end.
-The picture is of the layout signed off as top-signoff-6 (flow variant eco_vt at 2d50f49), built from the RTL as it was before the reset-stretch repair. The base layout of the present RTL, before its ECO round, is in doc/images/ctc_top_base.png (top-relayout-1).
+The picture is of the layout signed off as top-signoff-6 (flow variant eco_vt at 2d50f49), built from the RTL as it was before the reset-stretch repair. The base layout of the present RTL, before its ECO round, is in doc/images/ctc_top_base.png and its placement in doc/images/ctc_top_placed.png (top-relayout-1).
 The routed tile (76.8 x 77.0 um, M1 to M6) is in doc/images/ctc_tile.png. The pictures are drawn by doc/images/draw.tcl (`make pictures`).
 
 ## Status
