@@ -55,3 +55,6 @@ CI
    * - 7b9cfce
      - 15
      - the top's tree and global route; 21 steps
+   * - bfc72b7
+     - 15
+     - the top's ECO round; 21 steps

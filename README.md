@@ -48,13 +48,13 @@ Each figure names the run (runs/runs.rst) or check that made it; sign-off's own 
 | four-state reset | no unknown control output after reset | none, on the RTL, on yosys's generic netlist and on the flow's synthesized netlist of the top; the generic netlist of the RTL before 7b9cfce kept ld_ready and csr_ack unknown | `make check-xcheck`, `make check-xcheck-generic`, `make check-xcheck-netlist` |
 | power-up from random flop values | the clk domain leaves reset only after the cfg side has seen it; registers at reset values | 48 of 48 runs pass (24 seeds of each power-up run); the RTL before 7b9cfce failed 15 | `make check-power-up`, `make check-power-up-fails` |
 | register access lost to a clk reset | lost, csr_rdata 0, ERROR bit 6 | 3 of 3 cases pass in event-driven gate-level simulation of the base layout's netlist | `make check-csr-lost` on top-relayout-1 |
-| CI | green, about 20 minutes or less | 21 of 21 steps in a fresh clone with an empty HOME, in 15 minutes at 7b9cfce (runs/ci.rst) | `bash .ci/run` |
+| CI | green, about 20 minutes or less | 21 of 21 steps in a fresh clone with an empty HOME, in 15 minutes at 7b9cfce and again at bfc72b7 (runs/ci.rst) | `bash .ci/run` |
 
 ## Closed and open
 
 Closed:
 - Specification, interface and review table (doc/), reference model and its cases (model/, tests/cases/).
-- RTL of both levels at full size; the bench's eleven runs, loader_rule and power_up_cfg_idle pass on RTL at both levels, with mutants and coverage above their bars.
+- RTL of both levels at full size; the bench's runs (twelve at the top, power_up_cfg_idle among them) pass on RTL at both levels, with mutants and coverage above their bars.
 - The reset-stretch repair (7b9cfce): the power-up runs from random flop values, the four-state checks on the generic and the synthesized netlist, and the bench's new stretch bounds each fail on the RTL before it and pass on it (runs/reset_stretch.rst).
 - The tile: routed, abstract written one corner per session, full sign-off PASS, and the same PASS with equal figures on four rebuilds from scratch (tile-signoff-6 the last).
 - The single-cycle loop report times both loops of every tile instance, the running maximum and the shift and add, fails when either misses setup, and fails on each of its three bad inputs (`make check-flat-fails`).
