@@ -662,6 +662,14 @@ and corner with extracted parasitics.
      - 0
      - 1 (M6 spacing, net11237)
      - 3,905 cells placed (24 hold buffers at the tiles' outputs, 2 slew repeaters); 3 clock pins over the slew limit
+   * - top-eco-17
+     - the ECO round again (a8f3003), the M6 blockages at M6's own rule width: repairs as in top-eco-16, route left the same marker; stopped in its second route of the net, to land
+     - +0.07 before the route
+     -
+     - -8.30 (FF) before the route
+     - 0
+     - 1 (M6 spacing, net11237, same place)
+     -
    * - tile-signoff-6
      - the tile rebuilt on a new machine beside the top, full sign-off at 7b9cfce
      - +15.4

@@ -137,6 +137,13 @@ chains, 22,740 flops), ``make check-clock-gates-top`` and ``make layout-figures-
 -63.5 ps at FF, and the loop report 529.0 ps on the running maximum and 248.1 ps on the shift and add in every
 instance (runs/loop_report.rst).
 
+A second try (top-eco-17, at a8f3003) gave the 32 M6 blockages M6's own width (32 nm) as their effective width
+before the route, so that the router would keep only M6's plain spacing to them. Its repairs read exactly as
+before, and its route left the same marker after its passes (``(10.2830, 141.8880) - (10.3500, 141.9200) on Layer
+M6``, net11237), so the rule that binds is not the blockage's width. The run was stopped in its second route of
+the net, to land. The setting did not mend the marker and was taken out of the script again, which is as it was
+at ea9dceb.
+
 Not done
 ========
 

@@ -234,21 +234,6 @@ foreach net [$block getNets] {
 puts $summary "changed_nets $changed"
 puts $summary "rerouted_nets $rerouted"
 flush $summary
-
-# The M6 blockages along the tiles' edges are 0.45 um wide, so the router keeps wide-metal spacing (72 nm) to them,
-# and it left an M6 line end 67 nm from tile 0's (net11237, top-eco-16) that 64 passes and a second route did not
-# mend. They stand for no metal, so the ECO gives them M6's own width as their rule width.
-set m6 [[ord::get_db_tech] findLayer M6]
-set rule_width [$m6 getWidth]
-set bands 0
-foreach obstruction [$block getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] eq $m6} {
-    $obstruction setEffectiveWidth $rule_width
-    incr bands
-  }
-}
-puts $summary "m6_bands $bands"
-flush $summary
 global_route -end_incremental
 set report $::env(REPORTS_DIR)/eco_drc.rpt
 detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1

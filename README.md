@@ -20,7 +20,7 @@ Its RTL changed at 7b9cfce: the clk domain's reset stretch now ends only on echo
 A power-up from random flop values could release the clk domain on stale levels before, and could perform the cfg port's power-up contents as an access.
 The change needs a new layout of the top, which `make top` now builds on the flow that the second path tried (runs/top_relayout.rst):
 - The base layout (`top-relayout-1`) routed with no marker. Its full sign-off (`top-signoff-7`, `-D variant=base`) ends in SIGNOFF FAIL: timing (setup -66.7 ps at SS on the reset net, hold -63.5 ps at FF), electrical (10 pins over the slew limit, 3 of them clock buffer inputs) and clocks (port skew of clk 93.8 ps, clock slew at TT 157.4 ps) fail. LVS, routing, equivalence, crossings, grid, IR, power, mutants, coverage and the bench pass, and gate simulation passes every run from random starts but the 'tool:' row, power_up_cfg_idle included.
-- Its ECO round (`top-eco-16`, flow/scripts/eco_close.tcl) read setup +0.07 ps at SS and hold -8.30 ps at FF after its repairs. Its detailed route of every signal net left one M6 spacing marker beside the M6 blockage at tile 0's edge, and its second route of that net left two, so the round stopped (runs/top_relayout.rst). The round now gives those blockages, which stand for no metal, M6's own width as their rule width (a8f3003); that round had not finished when these figures were written. The Vt swap, and the sign-off of the layout that `make top` ends in, have not run.
+- Its ECO round (`top-eco-16`, flow/scripts/eco_close.tcl) read setup +0.07 ps at SS and hold -8.30 ps at FF after its repairs. Its detailed route of every signal net left one M6 spacing marker beside the M6 blockage at tile 0's edge, and its second route of that net left two, so the round stopped (runs/top_relayout.rst). A second try that gave those blockages M6's own width as their rule width (top-eco-17, a8f3003) left the same marker and was stopped in its second route of the net; that setting is out of the script again. The Vt swap, and the sign-off of the layout that `make top` ends in, have not run.
 The figures of the earlier top in the table below (top-signoff-6, flow variant eco_vt at 2d50f49) are of the layout of the RTL before 7b9cfce; that layout signed off OPEN, with only the gatesim 'tool:' row failing.
 
 Each figure names the run (runs/runs.rst) or check that made it; sign-off's own figures are in runs/signoff.csv. The top's new figures are of the base layout that 72ed4c1's flow built from 7b9cfce's RTL (top-relayout-1, judged in top-signoff-7), and of its ECO round at ea9dceb (top-eco-16).
@@ -63,7 +63,7 @@ Closed:
 - CI green in a fresh clone (21 steps); `make signoff` written (checks/signoff.sh).
 
 Open (each miss is a row of signoff/pending with its figure):
-- The top's new layout is not finished. Its ECO round's route left M6 spacing markers between net11237 and the M6 blockage along tile 0's west edge (x 10.283 to 10.35 um, y 141.9 and 143.1 um), so the round stopped before its Vt swap; three clock buffer inputs stay over the slew limit (the ECO leaves clock nets alone, since their new nets would be timed without wire); and hold read -8.30 ps at FF before the route. The base layout's sign-off (top-signoff-7) fails timing, electrical and clocks, as listed in signoff/pending, and flat timing on it misses setup by 66.7 ps and hold by 63.5 ps. `make signoff` has not run on the new flow.
+- The top's new layout is not finished. Its ECO round's route left M6 spacing markers between net11237 and the M6 blockage along tile 0's west edge (x 10.283 to 10.35 um, y 141.9 and 143.1 um), so the round stopped before its Vt swap (twice, the second time with the blockages at M6's own rule width); three clock buffer inputs stay over the slew limit (the ECO leaves clock nets alone, since their new nets would be timed without wire); and hold read -8.30 ps at FF before the route. The base layout's sign-off (top-signoff-7) fails timing, electrical and clocks, as listed in signoff/pending, and flat timing on it misses setup by 66.7 ps and hold by 63.5 ps. `make signoff` has not run on the new flow.
 - The cause of the slow clock wires: the register tree's routed wires took up to 119.5 ps where the tree stage estimated 78.7 ps on M5, which leaves the top's registers clocked late against the tiles' trunk taps and makes the hold repair at global route add about 11,800 cells in 45 minutes.
 - Gate simulation of test reset_clk on the final netlist ('tool:' row): sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst). Last run on the earlier layout; `make check-csr-lost` stands in.
 - Known weaknesses: with cfg_clk idle at power-up, a four-state simulation of the netlist keeps ld_ready unknown until the next rst_n pulse, on the RTL before and after the repair, since the echo is unknown while cfg_clk stands (two-state runs from random starts leave reset as specified); sign-off's bench starts from zeros, so only `make check-power-up` shows a power-up fault; the power-up runs vary the flops' start but not the phase between the clocks; every rst_n reset now lasts at least four cfg_clk cycles beyond the pin; the ASAP7 netlist of the RTL before the repair masks its unknown stretch state, so the netlist check's bad input is a flag with its reset removed; mutants that change nothing at the ports survive in sign-off's count (top 15, 24 and 91), each caught only by the bound assertions of the project's RTL runs; the tiles' views give their input constraints as scalars, so only flat timing shows what a slow input transition costs inside a tile.
