@@ -58,3 +58,6 @@ CI
    * - bfc72b7
      - 15
      - the top's ECO round; 21 steps
+   * - cc61e0a
+     - 12
+     -

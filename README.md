@@ -48,7 +48,7 @@ Each figure names the run (runs/runs.rst) or check that made it; sign-off's own 
 | four-state reset | no unknown control output after reset | none, on the RTL, on yosys's generic netlist and on the flow's synthesized netlist of the top; the generic netlist of the RTL before 7b9cfce kept ld_ready and csr_ack unknown | `make check-xcheck`, `make check-xcheck-generic`, `make check-xcheck-netlist` |
 | power-up from random flop values | the clk domain leaves reset only after the cfg side has seen it; registers at reset values | 48 of 48 runs pass (24 seeds of each power-up run); the RTL before 7b9cfce failed 15 | `make check-power-up`, `make check-power-up-fails` |
 | register access lost to a clk reset | lost, csr_rdata 0, ERROR bit 6 | 3 of 3 cases pass in event-driven gate-level simulation of the base layout's netlist | `make check-csr-lost` on top-relayout-1 |
-| CI | green, about 20 minutes or less | 21 of 21 steps in a fresh clone with an empty HOME, in 15 minutes at 7b9cfce and again at bfc72b7 (runs/ci.rst) | `bash .ci/run` |
+| CI | green, about 20 minutes or less | 21 of 21 steps in a fresh clone with an empty HOME, in 15 minutes at 7b9cfce and bfc72b7, and in 12 minutes at cc61e0a (runs/ci.rst) | `bash .ci/run` |
 
 ## Closed and open
 
