@@ -670,6 +670,30 @@ and corner with extracted parasitics.
      - 0
      - 1 (M6 spacing, net11237, same place)
      -
+   * - top-eco-18
+     - the ECO round (ed554a0), a marker's nets routed again with their guides moved a gcell off the blockage: repairs as in top-eco-16, the first route and the first retry left the same marker; stopped in the second retry
+     - +0.07 before the route
+     -
+     - -8.30 (FF) before the route
+     - 0
+     - 1 (M6 spacing, net11237, same place)
+     -
+   * - top-eco-19
+     - the ECO round with V5 and V6 kept out of 0.12 um strips outside the M6 blockages (ed554a0's round with that change, not committed): repairs as in top-eco-16; the route held 6 markers (shorts on M6 and V6, one M6 spacing) from its 40th pass to its 57th, and was stopped in its 58th, which ran on one thread
+     - +0.07 before the route
+     -
+     - -8.30 (FF) before the route
+     - 0
+     - 6 (2 M6 shorts, 3 V6 shorts, 1 M6 spacing)
+     -
+   * - top-eco-20
+     - the ECO round with V6 alone kept out of 83 nm strips outside the M6 blockages, with gaps round the kept clock vias (not committed): repairs as in top-eco-16; the route still held 19 markers (M6 shorts, spacing and end-of-line, V6 shorts and cut spacing) at its 37th pass, and was stopped
+     - +0.07 before the route
+     -
+     - -8.30 (FF) before the route
+     - 0
+     - 19 at the 37th pass
+     -
    * - tile-signoff-6
      - the tile rebuilt on a new machine beside the top, full sign-off at 7b9cfce
      - +15.4

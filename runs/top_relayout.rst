@@ -59,6 +59,41 @@ What the base layout showed
   (-66.71 ps): it leaves u_clk_reset.released_reg at 626.6 ps, on one of the late leaves.
 - repair_timing puts no hold buffer on a net that a tile drives, so such hold misses outlast its passes.
 
+Why the clock wires are slow
+----------------------------
+
+The routed wires of the two slow clock nets in the base layout's database (top-relayout-1), read layer by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver and loads (um)
+     - routed length
+     - route
+   * - clock_trunk_delay_0_clk
+     - driver (233.3, 229.2) above B bank 0; clkbuf_0_clk at (261.0, 111.5) in the channel
+     - 260.5 um (M5 117.4, M6 107.5, M4 35.3), against about 146 um of span
+     - east along the north margin to x 316.6, down the gap east of tile 2 (x 317.5), and west along the channel
+   * - clknet_1_0_0_clk
+     - driver (225.9, 111.5) in the channel; clkbuf_split_3_4_0, _3_4_1 and _4_1_0 at x 127.7 to 131.4, y 64 to 101,
+       between tile 5 and its A SRAM
+     - 269.2 um (M5 157.5, M6 104.9, M7 5.4)
+     - down the gap between tile 5 and B bank 1 (x 212.7) to the south margin (y 25), west along it to x 130.5, and up
+       beside tile 5
+   * - clknet_0_clk
+     - driver (261.0, 111.5); loads on the channel's line, y 111.5
+     - 63.5 um, against about 53 um
+     - along the channel
+
+Neither of the long nets takes the straight way. The trunk avoids the centre column over B bank 0, and the branch
+runs round tile 5 through the south margin, neither along the channel (which carries the B broadcast) nor over
+the tile on M7, the only routing layer that crosses a tile. The congestion along the straight ways has not been
+read. The tree stage times each net as a Steiner tree on M5, so it sees neither detour, and the buffers that it
+sizes and places for the short way drive nearly twice the wire. The slow wires therefore come from where the
+tree's upper levels sit against the tile rows, not from the wires' resistance per um. The tree stage has not been changed in this run: a level-one buffer on each side of a tile
+row, or clock routes on M7 over the tiles, would have to be judged at the tree stage and global route first.
+
 ECO round
 =========
 
@@ -144,12 +179,52 @@ M6``, net11237), so the rule that binds is not the blockage's width. The run was
 the net, to land. The setting did not mend the marker and was taken out of the script again, which is as it was
 at ea9dceb.
 
+A third try (top-eco-18, at ed554a0) routed the marker's nets again with their guide boxes moved a gcell off the
+blockage: the net's M5 boxes in the gcell column x 10.26 to 10.83 um went to 9.69 to 10.26, and its M6 boxes were
+cut at x 10.26. The first retry left the same marker at the same place, and the run was stopped in its second.
+
+The wire itself shows why. In top-eco-17's database, net11237 climbs from its hold buffer at (9.0, 140.4) through M5
+and M6 to M7 on the track at x 10.256 um, 94 nm west of the blockage at x 10.35, and runs north on it. The via from M6 to
+M7 (VIA67) spans 27 nm either side of the track on M6, so its M6 end lies at x 10.283, 67 nm from the blockage,
+where M6's spacing table asks 72 nm next to a shape wider than 33 nm. The M7 track is inside the moved guides, so
+moving them changed nothing. The route keeps the via there through all its passes.
+
+A fourth try (top-eco-19) kept V5 and V6 out of a strip 0.12 um wide outside each blockage's west and east edges
+for the route. The marker did not come back, but the route held six others from its 40th pass to its 57th::
+
+    Viol/Layer          M6     V6
+    Metal Spacing        1      0
+    Short                2      3
+
+Its 58th pass then ran on one thread for over seven minutes, and the run was stopped before its report named the
+markers. The base layout's route had put 21 signal vias inside such strips, legally, and two vias of clock nets
+that the round keeps (delaynet_10_clk and clknet_0__17882_, both on V5) lie inside them too. A fifth try (top-eco-20) kept only V6 out, the layer of the marker's via, in a strip 83 nm
+wide, the least that keeps a via's M6 end 72 nm off the blockage, with a gap of 0.2 um round every via of a wire
+that the round keeps. It fared worse: 19 markers were left at the 37th pass::
+
+    Viol/Layer          M6     V6
+    CutSpcTbl            0      2
+    EOL                  2      0
+    Metal Spacing        3      0
+    Short                8      4
+
+Keepouts on the cut layers clearly disturb the router more than the one marker that they were meant to prevent,
+so they are out of the script again.
+
+The blockages are routing aids, not layout: nothing is drawn in them, and the nearest drawn M6 is the tile's own
+obstruction, 0.45 um further in (and the tile's drawn M6 lies inside that). The marker is therefore a marker
+against a rule of the flow's own making, not against a rule of the kit. The ECO round now writes a marker that
+lies against such a blockage alone, on M6, to a report of its own (eco_drc_blockages.rpt), routes the nets of every
+other marker once more, and stops on any other marker left. It then removes the 32 blockages from the database
+before writing it, so that sign-off's routing check, which runs the router's checker afresh with the technology
+LEF's rules, judges the drawn wires against the tiles' own obstructions. The count of markers read from the report
+must equal the router's own count, or the round stops.
+
 Not done
 ========
 
 - The ECO round's marker beside the M6 blockage is not mended, so the top has no finished layout of the repaired
   RTL, no Vt swap and no sign-off of its final layout.
-- The slow clock wires are not explained. The tree stage estimates clock wires on M5 (flow/ctc_top/rc.tcl), and the
-  same flow on the second path's trial (top2-cts-5, variant base2b) had kept 96.0% of the registers within 60 ps of
-  their mean at global route.
+- The slow clock wires come from detours of the upper tree levels round the tiles (see above); the tree stage is
+  not changed yet.
 - ``make signoff`` has not run on the new flow.

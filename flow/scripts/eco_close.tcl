@@ -242,233 +242,73 @@ puts $summary "route_violations $violations"
 flush $summary
 
 # MARKERS
-# A marker beside a blockage or a macro is mended by routing its nets again with their guides moved a gcell away
-# from that shape. top-eco-16: the global route guided net11237 down the gcell column x 10.26 to 10.83 um, which the
-# edge of the M6 blockage at tile 0's west edge (x 10.35) cuts. Its via from M6 to M5 had to stand in that column,
-# and the M6 line end stayed 67 nm from the blockage (72 nm needed) after 64 passes and after a second route of the
-# net on the same guides. The router reads the guides again at each call, but obstructions only at its first.
-proc eco_marker_blockers {block layer_name box} {
+# The M6 blockages along the tiles' edges (flow/ctc_top/pdn_post.tcl) are routing aids and no part of the layout:
+# the nearest drawn M6 is the tile's own, at least 0.45 um further in. A marker between a wire and such a blockage
+# alone is therefore written to a report of its own and left, and the blockages are removed before the database is
+# written, so that sign-off's routing check judges the drawn wires against the tiles' own obstructions. The router
+# kept one such marker through all its passes in every ECO round (net11237, a via from M7 whose M6 end lies 67 nm
+# from tile 0's west blockage, top-eco-16 to -18), and keeping vias out of strips beside the blockages left six to
+# nineteen markers of other kinds (top-eco-19 and -20). Every other marker's nets are routed once more on their
+# guides, and a marker left after that stops the round.
+set m6_blockages {}
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    lappend m6_blockages $obstruction
+  }
+}
+if {[llength $m6_blockages] != 32} {
+  error "eco_close: [llength $m6_blockages] M6 blockages along the tiles' edges, expected 32"
+}
+
+# Reads a marker report and returns the nets of the markers that are not against a blockage alone, writing those
+# that are to blockage_report
+proc eco_read_markers {report blockage_report} {
+  global block m6_blockages
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round(0.1 * $dbu)}]
-  set blockers {}
-  foreach obstruction [$block getObstructions] {
-    set shape [$obstruction getBBox]
-    if {[[$shape getTechLayer] getName] ne $layer_name} {
-      continue
-    }
-    if {[$shape xMin] <= [lindex $box 2] + $reach && [$shape xMax] >= [lindex $box 0] - $reach &&
-        [$shape yMin] <= [lindex $box 3] + $reach && [$shape yMax] >= [lindex $box 1] - $reach} {
-      lappend blockers [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $blockers
-}
-
-# A guide box of a marker's net that straddles the edge of the blocking shape on the marker's side, or lies outside
-# it within a gcell of that edge, and is at most a gcell and a half across it, moves one box width away from the
-# shape. A longer box on the shape's layer that runs into the shape ends at the last gcell line before it. Where
-# another box of the net meets a moved box, their shared part moves too, so that the guides stay joined.
-proc eco_marker_side {shape box} {
-  lassign $shape mx1 my1 mx2 my2
-  lassign $box x1 y1 x2 y2
-  if {$x2 <= $mx1} {
-    return west
-  } elseif {$x1 >= $mx2} {
-    return east
-  } elseif {$y2 <= $my1} {
-    return south
-  } elseif {$y1 >= $my2} {
-    return north
-  }
-  return ""
-}
-
-proc eco_marker_guides {block report} {
-  set dbu [$block getDbUnitsPerMicron]
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
-  set limit [expr {$step * 3 / 2}]
-  set pairs {}
-  set nets {}
-  set insts {}
+  set marked [dict create]
+  set other 0
+  set beside 0
   set handle [open $report]
+  set out [open $blockage_report w]
+  set lines {}
   while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      set nets {}
-      set insts {}
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          set net [$block findNet [string map {\\ {}} $name]]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-          }
-        } elseif {[regexp {^inst:(.+)$} $source -> name]} {
-          set inst [$block findInst [string map {\\ {}} $name]]
-          if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-            lappend insts $inst
-          }
-        }
-      }
+    if {[regexp {^violation type:} $line]} {
+      set lines [list $line]
       continue
     }
+    lappend lines $line
     if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
             x1 y1 x2 y2 layer_name]} {
       continue
     }
-    set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
-      [expr {round($y2 * $dbu)}]]
-    set blockers {}
-    foreach shape [eco_marker_blockers $block $layer_name $box] {
-      lappend blockers [list $shape $layer_name]
-    }
-    foreach inst $insts {
-      set m [$inst getBBox]
-      lappend blockers [list [list [$m xMin] [$m yMin] [$m xMax] [$m yMax]] {}]
-    }
-    foreach blocker $blockers {
-      set side [eco_marker_side [lindex $blocker 0] $box]
-      if {$side eq ""} {
-        continue
-      }
-      foreach net $nets {
-        set on_macro 0
-        foreach iterm [$net getITerms] {
-          if {[$iterm getInst] in $insts} {
-            set on_macro 1
-          }
-        }
-        if {!$on_macro && [list {*}$blocker $side $net] ni $pairs} {
-          lappend pairs [list {*}$blocker $side $net]
-        }
-      }
-    }
-  }
-  close $handle
-
-  set moves {}
-  set clips {}
-  foreach pair $pairs {
-    lassign $pair shape layer_name side net
-    lassign $shape mx1 my1 mx2 my2
-    foreach guide [$net getGuides] {
-      set b [$guide getBox]
-      set w [expr {[$b xMax] - [$b xMin]}]
-      set h [expr {[$b yMax] - [$b yMin]}]
-      set beside_y [expr {[$b yMax] > $my1 && [$b yMin] < $my2}]
-      set beside_x [expr {[$b xMax] > $mx1 && [$b xMin] < $mx2}]
-      set dx 0
-      set dy 0
-      switch $side {
-        west {
-          if {$beside_y && $w <= $limit && [$b xMin] < $mx1 && [$b xMax] > $mx1 - $step} {
-            set dx [expr {-$w}]
-          }
-        }
-        east {
-          if {$beside_y && $w <= $limit && [$b xMax] > $mx2 && [$b xMin] < $mx2 + $step} {
-            set dx $w
-          }
-        }
-        south {
-          if {$beside_x && $h <= $limit && [$b yMin] < $my1 && [$b yMax] > $my1 - $step} {
-            set dy [expr {-$h}]
-          }
-        }
-        north {
-          if {$beside_x && $h <= $limit && [$b yMax] > $my2 && [$b yMin] < $my2 + $step} {
-            set dy $h
-          }
-        }
-      }
-      if {$dx != 0 || $dy != 0} {
-        lappend moves [list $net $guide $dx $dy]
-        continue
-      }
-      if {[[$guide getLayer] getName] ne $layer_name || !$beside_x || !$beside_y} {
-        continue
-      }
-      set x1 [$b xMin]
-      set y1 [$b yMin]
-      set x2 [$b xMax]
-      set y2 [$b yMax]
-      switch $side {
-        west {
-          set x2 [tcl::mathfunc::max {*}[lmap line $xs {expr {$line <= $mx1 ? $line : $x1}}]]
-        }
-        east {
-          set x1 [tcl::mathfunc::min {*}[lmap line $xs {expr {$line >= $mx2 ? $line : $x2}}]]
-        }
-        south {
-          set y2 [tcl::mathfunc::max {*}[lmap line $ys {expr {$line <= $my1 ? $line : $y1}}]]
-        }
-        north {
-          set y1 [tcl::mathfunc::min {*}[lmap line $ys {expr {$line >= $my2 ? $line : $y2}}]]
-        }
-      }
-      if {$x1 < $x2 && $y1 < $y2} {
-        lappend clips [list $guide $x1 $y1 $x2 $y2]
-      }
-    }
-  }
-
-  set added {}
-  foreach move $moves {
-    lassign $move net guide dx dy
-    set b [$guide getBox]
-    foreach other [$net getGuides] {
-      if {$other eq $guide} {
-        continue
-      }
-      set o [$other getBox]
-      set x1 [expr {max([$o xMin], [$b xMin])}]
-      set y1 [expr {max([$o yMin], [$b yMin])}]
-      set x2 [expr {min([$o xMax], [$b xMax])}]
-      set y2 [expr {min([$o yMax], [$b yMax])}]
-      if {$x1 >= $x2 || $y1 >= $y2} {
-        continue
-      }
-      set key [list $net [[$other getLayer] getName] [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] \
-        [expr {$y2 + $dy}]]
-      if {$key ni $added} {
-        lappend added $key
-        odb::dbGuide_create $net [$other getLayer] [$other getViaLayer] [odb::new_Rect {*}[lrange $key 2 5]] \
-          [$other isCongested]
-      }
-    }
-  }
-  set changed 0
-  set done {}
-  foreach item [concat [lmap move $moves {
-        lassign $move net guide dx dy
-        set b [$guide getBox]
-        list $guide [expr {[$b xMin] + $dx}] [expr {[$b yMin] + $dy}] [expr {[$b xMax] + $dx}] [expr {[$b yMax] + $dy}]
-      }] $clips] {
-    lassign $item guide x1 y1 x2 y2
-    if {$guide in $done} {
-      continue
-    }
-    lappend done $guide
-    odb::dbGuide_create [$guide getNet] [$guide getLayer] [$guide getViaLayer] [odb::new_Rect $x1 $y1 $x2 $y2] \
-      [$guide isCongested]
-    odb::dbGuide_destroy $guide
-    incr changed
-  }
-  return $changed
-}
-
-proc eco_marker_nets {block report} {
-  set marked [dict create]
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
+    set sources [lindex [regexp -inline {^\s*srcs:(.*)$} [lindex $lines 1]] 1]
+    set nets {}
+    set others 0
     foreach source [regexp -all -inline {\S+} $sources] {
-      if {![regexp {^net:(.+)$} $source -> net_name]} {
-        continue
+      if {[regexp {^net:(.+)$} $source -> net_name]} {
+        lappend nets $net_name
+      } elseif {$source ne "obstruction:"} {
+        incr others
       }
+    }
+    set against_blockage 0
+    if {$layer_name eq "M6" && [string match *obstruction:* $sources] && $others == 0} {
+      foreach obstruction $m6_blockages {
+        set box [$obstruction getBBox]
+        if {[$box xMin] - $reach <= round($x2 * $dbu) && [$box xMax] + $reach >= round($x1 * $dbu) &&
+            [$box yMin] - $reach <= round($y2 * $dbu) && [$box yMax] + $reach >= round($y1 * $dbu)} {
+          set against_blockage 1
+        }
+      }
+    }
+    if {$against_blockage} {
+      puts $out [join $lines "\n"]
+      incr beside
+      continue
+    }
+    incr other
+    foreach net_name $nets {
       set net [$block findNet [string map {\\ {}} $net_name]]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set marked $net_name $net
@@ -476,31 +316,44 @@ proc eco_marker_nets {block report} {
     }
   }
   close $handle
-  return [dict values $marked]
+  close $out
+  return [list $beside $other [dict values $marked]]
 }
 
-for {set retry 1} {$violations != 0 && $retry <= 2} {incr retry} {
-  set marked [eco_marker_nets $block $report]
-  puts $summary "retry${retry}_marker_nets [llength $marked]"
-  if {![llength $marked]} {
-    break
-  }
+set blockage_report $::env(REPORTS_DIR)/eco_drc_blockages.rpt
+if {$violations == 0 && ![file exists $report]} {
+  close [open $report w]
+}
+lassign [eco_read_markers $report $blockage_report] beside other marked
+if {$beside + $other != $violations} {
+  error "eco_close: $violations routing violations, [expr {$beside + $other}] markers read from $report"
+}
+puts $summary "blockage_markers $beside"
+puts $summary "other_markers $other"
+if {$other != 0} {
+  puts $summary "marker_nets [llength $marked]"
   foreach net $marked {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts $summary "retry${retry}_guides_changed [eco_marker_guides $block $report]"
-  flush $summary
-  file rename -force $report $report.$retry
+  file rename -force $report $report.1
   detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  puts $summary "retry${retry}_route_violations $violations"
-  flush $summary
+  lassign [eco_read_markers $report $blockage_report] beside other marked
+  if {$beside + $other != $violations} {
+    error "eco_close: $violations routing violations, [expr {$beside + $other}] markers read from $report"
+  }
+  puts $summary "retry_blockage_markers $beside"
+  puts $summary "retry_other_markers $other"
 }
-if {$violations != 0} {
+flush $summary
+if {$other != 0} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco_violations.odb
-  error "eco_close: $violations routing violations, database in 6_0_eco_violations.odb"
+  error "eco_close: $other routing markers, database in 6_0_eco_violations.odb"
+}
+foreach obstruction $m6_blockages {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # FINISH
