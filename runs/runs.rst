@@ -671,7 +671,7 @@ and corner with extracted parasitics.
      - 1 (M6 spacing, net11237, same place)
      -
    * - top-eco-18
-     - the ECO round (ed554a0), a marker's nets routed again with their guides moved a gcell off the blockage: repairs as in top-eco-16, the first route and the first retry left the same marker; stopped in the second retry
+     - the ECO round (99b563a), a marker's nets routed again with their guides moved a gcell off the blockage: repairs as in top-eco-16, the first route and the first retry left the same marker; stopped in the second retry
      - +0.07 before the route
      -
      - -8.30 (FF) before the route
@@ -679,7 +679,7 @@ and corner with extracted parasitics.
      - 1 (M6 spacing, net11237, same place)
      -
    * - top-eco-19
-     - the ECO round with V5 and V6 kept out of 0.12 um strips outside the M6 blockages (ed554a0's round with that change, not committed): repairs as in top-eco-16; the route held 6 markers (shorts on M6 and V6, one M6 spacing) from its 40th pass to its 57th, and was stopped in its 58th, which ran on one thread
+     - the ECO round with V5 and V6 kept out of 0.12 um strips outside the M6 blockages (58d21ff's round with that change, not committed): repairs as in top-eco-16; the route held 6 markers (shorts on M6 and V6, one M6 spacing) from its 40th pass to its 57th, and was stopped in its 58th, which ran on one thread
      - +0.07 before the route
      -
      - -8.30 (FF) before the route

@@ -179,7 +179,7 @@ M6``, net11237), so the rule that binds is not the blockage's width. The run was
 the net, to land. The setting did not mend the marker and was taken out of the script again, which is as it was
 at ea9dceb.
 
-A third try (top-eco-18, at ed554a0) routed the marker's nets again with their guide boxes moved a gcell off the
+A third try (top-eco-18, at 99b563a) routed the marker's nets again with their guide boxes moved a gcell off the
 blockage: the net's M5 boxes in the gcell column x 10.26 to 10.83 um went to 9.69 to 10.26, and its M6 boxes were
 cut at x 10.26. The first retry left the same marker at the same place, and the run was stopped in its second.
 
