@@ -18,9 +18,9 @@ specification, section Timing budgets.
 
 Layout figures without a named run come from the final database of flow variant eco_vt at
 commit 2d50f49, which is the layout judged by top-signoff-6. That layout was built from the RTL
-before the reset-stretch repair of 7b9cfce. The layout of the repaired RTL is not finished
-(runs/top_relayout.rst), so the timing, clock, power and check figures below are of the earlier
-layout, while the outline, pins, grid and bumps are the same in both.
+before the reset-stretch repair of 7b9cfce. The layout of the repaired RTL misses timing and is
+not signed off (runs/top_relayout.rst), so the timing, clock, power and check figures below are of
+the earlier layout, while the outline, pins, grid and bumps are the same in both.
 Figures that rest on the SRAMs' typical-only model, on the SRAMs' assumed power or on the tile's
 timing views are marked as estimates.
 

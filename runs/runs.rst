@@ -694,6 +694,14 @@ and corner with extracted parasitics.
      - 0
      - 19 at the 37th pass
      -
+   * - top-eco-21
+     - the ECO round at 0bbbeba, markers against the tiles' M6 blockages alone left and the blockages removed, then the Vt swap (make top, 12 threads): route about 40 min, one marker, against tile 0's west blockage (net11237); the final report then read setup -863 ps, the rerouted nets of the load port's hold chains having detoured (net166 3.2 fF in the base layout, 52.1 fF here)
+     - -812.67 after the Vt swap
+     - -31,809 (ECO's final report)
+     - -14.58 (FF)
+     - 0
+     - 1 against a blockage, removed with it
+     - 38,054 logic cells, SLVT 3.13%; 98 slew pins, 2 capacitance pins
    * - tile-signoff-6
      - the tile rebuilt on a new machine beside the top, full sign-off at 7b9cfce
      - +15.4
@@ -710,6 +718,14 @@ and corner with extracted parasitics.
      -
      - 0
      - 4,202.4 um2 of cells, IR 1.83%, 127.6 mW at TT
+   * - top-signoff-8
+     - sign-off of top-eco-21's layout (flow variant eco_vt) without drc, mutants, bench, coverage and gatesim (--only, signoff 1.6d): SIGNOFF PARTIAL; routing, LVS, equivalence, structure, crossings, grid, macros, placement, IR and power pass; slack, clocks and electrical open
+     - -814.5
+     - -26,759 (flat)
+     - -14.6 (FF)
+     -
+     -
+     - 4,473.9 um2 of cells, 127.8 mW at TT
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

@@ -5,8 +5,8 @@ Top, laid out anew
 The reset-stretch repair (runs/reset_stretch.rst) changed the top's RTL, so the top was synthesized and laid out
 again on a new machine, from an empty build folder, with ``make top`` at 7b9cfce's RTL (runs top-relayout-1, at
 72ed4c1's scripts, and top-eco-16, at ea9dceb's). The tile was rebuilt beside it from its unchanged inputs and
-signed off again (tile-signoff-6). The layout is not finished: the ECO round's route stopped on two markers, and
-the base layout's sign-off (top-signoff-7) fails.
+signed off again (tile-signoff-6). The layout was finished at 0bbbeba (top-eco-21), but it misses setup by
+814.5 ps at SS, far worse than the base layout, because the ECO round's reroute detoured the load port's nets.
 
 The layout follows the path that flow variant base2 tried (runs/top_closure.rst), now the top's own flow: the grid
 step adds the rail stacks and an M6 blockage along the tiles' edges, repairs aim 20% under the slew and capacitance
@@ -220,11 +220,64 @@ before writing it, so that sign-off's routing check, which runs the router's che
 LEF's rules, judges the drawn wires against the tiles' own obstructions. The count of markers read from the report
 must equal the router's own count, or the round stops.
 
+Finished layout
+===============
+
+With markers against the blockages left and the blockages removed, ``make top`` ran through the ECO round and the
+Vt swap (top-eco-21, 12 threads). The repairs read as in every try before (setup +0.07 ps, hold -8.30 ps). The
+route took about 40 minutes and left the one marker against tile 0's west blockage (eco_drc_blockages.rpt), and the
+final report, the Vt swap and the GDS followed. Sign-off's routing check on the result, which runs the router's checker
+afresh on the database without the blockages, passes.
+
+The layout is much slower than the base layout it came from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - base layout (top-relayout-1)
+     - after the ECO round and Vt swap (top-eco-21)
+   * - setup at SS, sign-off (ps)
+     - -66.7 (320 endpoints)
+     - -814.5 (86 endpoints)
+   * - hold at FF, sign-off (ps)
+     - -63.5 (864 endpoints)
+     - -14.6 (40 endpoints)
+   * - pins over the slew limit at SS
+     - 10
+     - 98, worst 1,352 ps
+   * - routed wire
+     - 521,696 um
+     - 548,724 um
+   * - logic cells, SLVT share
+     - 34,356, 0.68%
+     - 38,054, 3.13%
+
+The worst path runs from ld_data[208] through the load port's hold chain to u_load_port.entry_data[0][208]_reg.
+Its nets have detoured: net166, from input166 to hold17738, extracted at 3.2 fF in the base layout and at 52.1 fF
+after the round, and the ECO's own reading of the same nets before its route (base parasitics) met setup. The
+round routes every signal net again from the incremental global route's guides, and in the crowded west margin,
+between the ld_ pins and tile 0, some of those guides now run far from their pins: in top-eco-17's database,
+net11237, whose three pins lie within 10 um of each other, was routed out to x 89 um and up to y 203 um. The guides
+of the unchanged nets were not read, so whether the incremental global route rerouted them or kept the base
+route's guides is not known. The Vt swap cannot recover wire of this length. The next round should route only the
+nets that it changed, keep the base route's wires elsewhere, and be judged on its extracted parasitics before the
+Vt swap.
+
+Sign-off of the finished layout (top-signoff-8) ran without drc, mutants, bench, coverage and gatesim, whose
+inputs did not change or which take most of a run. It is SIGNOFF PARTIAL: routing, LVS, equivalence, structure,
+crossings, grid, macros, placement, parasitics, corners, IR (1.84%) and power (127.8 mW at TT) pass, and slack,
+clocks (port skew 94.1 ps at SS, clock slew 155.7 ps at TT) and electrical (98 slew pins, 2 capacitance pins) fail.
+Flat timing reads setup -814.4 ps at SS and hold -21.8 ps at FF (runs/flat_timing.rst), and the loop report 529.0
+ps on the running maximum and 248.1 ps on the shift and add in every instance (runs/loop_report.rst). The own
+checks on it pass: ``make check-scan-top`` (72 chains, 22,740 flops), ``make check-csr-lost`` (3 of 3 cases),
+``make check-clock-gates-top``, ``make layout-figures-top`` and ``make clock-tree-top``.
+
 Not done
 ========
 
-- The ECO round's marker beside the M6 blockage is not mended, so the top has no finished layout of the repaired
-  RTL, no Vt swap and no sign-off of its final layout.
+- The finished layout misses setup by 814.5 ps, from the ECO round's detoured reroute; the ECO round must be
+  changed and run again.
 - The slow clock wires come from detours of the upper tree levels round the tiles (see above); the tree stage is
   not changed yet.
-- ``make signoff`` has not run on the new flow.
+- No full sign-off (drc included) and no ``make signoff`` have run on the new flow.

@@ -1,5 +1,5 @@
-# Closing Vt swap on the routed top, a stage of its own after the ECO's last round (flow/scripts/eco.tcl).
-# It reads the last round's final database and the parasitics of its final report, constrains it afresh from the
+# Closing Vt swap on the routed top, a stage of its own after the ECO round (flow/scripts/eco_close.tcl).
+# It reads the round's final database and the parasitics of its final report, constrains it afresh from the
 # functional-mode SDC (the port budgets' reference pin is then chosen on this tree, as sign-off chooses it), and
 # swaps the logic cells of each path still short of eco_vt_setup_margin at the slow corner to their SLVT twins, and
 # of each path into a tile's input pin short of eco_vt_tile_pin_margin.
