@@ -256,13 +256,14 @@ The layout is much slower than the base layout it came from:
 The worst path runs from ld_data[208] through the load port's hold chain to u_load_port.entry_data[0][208]_reg.
 Its nets have detoured: net166, from input166 to hold17738, extracted at 3.2 fF in the base layout and at 52.1 fF
 after the round, and the ECO's own reading of the same nets before its route (base parasitics) met setup. The
-round routes every signal net again from the incremental global route's guides, and in the crowded west margin,
-between the ld_ pins and tile 0, some of those guides now run far from their pins: in top-eco-17's database,
-net11237, whose three pins lie within 10 um of each other, was routed out to x 89 um and up to y 203 um. The guides
-of the unchanged nets were not read, so whether the incremental global route rerouted them or kept the base
-route's guides is not known. The Vt swap cannot recover wire of this length. The next round should route only the
-nets that it changed, keep the base route's wires elsewhere, and be judged on its extracted parasitics before the
-Vt swap.
+round's repairs upsized input166 (BUFx2 to BUFx3) and the placement moved it 0.54 um, so net166 was one of the
+7,147 changed nets that the incremental global route routed anew. Its guides in the base layout stay within x 1.1
+to 8.0 um and y 132.2 to 141.9 um, beside its two pins, 7 um apart; the incremental route gave it 91 guide boxes
+from x 0 to 89.5 um and y 116.9 to 202.4 um, out over tile 0 on M7 and back. The west margin between the ld_ pins
+and tile 0 is full, so changed nets there take such detours (in top-eco-17's database net11237, whose three pins
+lie within 10 um of each other, went out to x 89 um and up to y 203 um as well). The Vt swap cannot recover wire
+of this length. The next round should keep the cells of the crowded margin in place, or bound the detour of each
+changed net's global route, and be judged on its extracted parasitics before the Vt swap.
 
 Sign-off of the finished layout (top-signoff-8) ran without drc, mutants, bench, coverage and gatesim, whose
 inputs did not change or which take most of a run. It is SIGNOFF PARTIAL: routing, LVS, equivalence, structure,

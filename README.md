@@ -21,7 +21,7 @@ A power-up from random flop values could release the clk domain on stale levels 
 The change needs a new layout of the top, which `make top` now builds on the flow that the second path tried (runs/top_relayout.rst):
 - The base layout (`top-relayout-1`) routed with no marker. Its full sign-off (`top-signoff-7`, `-D variant=base`) ends in SIGNOFF FAIL on timing (setup -66.7 ps at SS, hold -63.5 ps at FF), electrical and clocks.
 - The ECO round and Vt swap finished the layout at 0bbbeba (`top-eco-21`). The round leaves a router marker that lies only against the flow's own M6 routing blockages, which carry nothing drawn, and removes those blockages before it writes the database. Five earlier tries (`top-eco-16` to `-20`) stopped on that marker or on markers that keepouts beside the blockages brought.
-- The finished layout is much slower than its base layout. Sign-off without drc, mutants, bench, coverage and gatesim (`top-signoff-8`, SIGNOFF PARTIAL) reads setup -814.5 ps at SS and hold -14.6 ps at FF, 98 pins over the slew limit, port skew 94.1 ps and clock slew 155.7 ps at TT. Routing, LVS, equivalence, crossings, grid, IR and power pass. The ECO round routes every signal net again from its guides, and the load port's nets in the west margin came out detoured (net166 3.2 fF in the base layout, 52.1 fF after).
+- The finished layout is much slower than its base layout. Sign-off without drc, mutants, bench, coverage and gatesim (`top-signoff-8`, SIGNOFF PARTIAL) reads setup -814.5 ps at SS and hold -14.6 ps at FF, 98 pins over the slew limit, port skew 94.1 ps and clock slew 155.7 ps at TT. Routing, LVS, equivalence, crossings, grid, IR and power pass. Nets of the load port that the ECO round changed were guided far round by its incremental global route in the crowded west margin (net166 3.2 fF in the base layout, 52.1 fF after).
 The figures of the earlier top in the table below (top-signoff-6, flow variant eco_vt at 2d50f49) are of the layout of the RTL before 7b9cfce; that layout signed off OPEN, with only the gatesim 'tool:' row failing.
 
 Each figure names the run (runs/runs.rst) or check that made it; sign-off's own figures are in runs/signoff.csv. The top's new figures are of the base layout that 72ed4c1's flow built from 7b9cfce's RTL (top-relayout-1, judged in top-signoff-7), and of the finished layout of its ECO round and Vt swap at 0bbbeba (top-eco-21, judged in top-signoff-8).
@@ -64,7 +64,7 @@ Closed:
 - CI green in a fresh clone (21 steps); `make signoff` written (checks/signoff.sh).
 
 Open (each miss is a row of signoff/pending with its figure):
-- The top's finished layout (top-eco-21) misses timing: setup -814.5 ps at SS and hold -14.6 ps at FF in sign-off (top-signoff-8), -814.4 ps and -21.8 ps in flat timing, with 98 slew pins and 2 capacitance pins, from nets of the load port that the ECO round's reroute of every signal net detoured. The round must route only the nets that it changes. Clock port skew (94.1 ps) and clock slew at TT (155.7 ps) miss too. Neither a full sign-off of it (drc, mutants, bench, coverage and gatesim not run in top-signoff-8) nor `make signoff` on the new flow has run, and runs/signoff.csv still holds the earlier layout's figures.
+- The top's finished layout (top-eco-21) misses timing: setup -814.5 ps at SS and hold -14.6 ps at FF in sign-off (top-signoff-8), -814.4 ps and -21.8 ps in flat timing, with 98 slew pins and 2 capacitance pins, from nets of the load port that the ECO round's incremental global route detoured (net166, two pins 7 um apart, was guided out over tile 0 to x 89.5 um and back). The round must keep the crowded west margin's cells in place or bound those detours. Clock port skew (94.1 ps) and clock slew at TT (155.7 ps) miss too. Neither a full sign-off of it (drc, mutants, bench, coverage and gatesim not run in top-signoff-8) nor `make signoff` on the new flow has run, and runs/signoff.csv still holds the earlier layout's figures.
 - The slow clock wires: the register tree's upper nets detour round the tiles when routed (clock_trunk_delay_0_clk 260.5 um for a span of about 146 um, clknet_1_0_0_clk 269.2 um through the south margin), while the tree stage times them as straight Steiner trees on M5, so the top's registers are clocked late against the tiles' trunk taps and hold repair at global route adds about 11,800 cells (runs/top_relayout.rst). The tree stage is not changed yet.
 - Gate simulation of test reset_clk on the final netlist ('tool:' row): sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst). Last run on the earlier layout; `make check-csr-lost` stands in.
 - Known weaknesses: with cfg_clk idle at power-up, a four-state simulation of the netlist keeps ld_ready unknown until the next rst_n pulse, on the RTL before and after the repair, since the echo is unknown while cfg_clk stands (two-state runs from random starts leave reset as specified); sign-off's bench starts from zeros, so only `make check-power-up` shows a power-up fault; the power-up runs vary the flops' start but not the phase between the clocks; every rst_n reset now lasts at least four cfg_clk cycles beyond the pin; the ASAP7 netlist of the RTL before the repair masks its unknown stretch state, so the netlist check's bad input is a flag with its reset removed; mutants that change nothing at the ports survive in sign-off's count (top 15, 24 and 91), each caught only by the bound assertions of the project's RTL runs; the tiles' views give their input constraints as scalars, so only flat timing shows what a slow input transition costs inside a tile.
