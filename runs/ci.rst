@@ -61,3 +61,6 @@ CI
    * - cc61e0a
      - 12
      -
+   * - d3acdb3
+     - 13
+     - the ECO round's marker handling; 21 steps

@@ -726,6 +726,14 @@ and corner with extracted parasitics.
      -
      -
      - 4,473.9 um2 of cells, 127.8 mW at TT
+   * - top-signoff-9
+     - full sign-off of top-eco-21's layout (flow variant eco_vt), signoff 1.6d: SIGNOFF OPEN, every failure a pending row (slack, clocks, electrical, record, gatesim's 'tool:' row); DRC (226 of 1,128 windows), LVS, routing, equivalence, RTL, IR, power, bench, coverage and mutants (28 of 30, 19 of 20 control) pass
+     - -814.5
+     - -26,759 (flat)
+     - -14.6 (FF)
+     -
+     - 0
+     - 4,473.9 um2 of cells, IR 1.84%, 127.8 mW at TT
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

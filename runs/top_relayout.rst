@@ -274,6 +274,11 @@ ps on the running maximum and 248.1 ps on the shift and add in every instance (r
 checks on it pass: ``make check-scan-top`` (72 chains, 22,740 flops), ``make check-csr-lost`` (3 of 3 cases),
 ``make check-clock-gates-top``, ``make layout-figures-top`` and ``make clock-tree-top``.
 
+The full sign-off that followed (top-signoff-9, signoff 1.6d) ends in SIGNOFF OPEN: every failure is a row of
+signoff/pending (slack, clocks and electrical as above, record, and gatesim's 'tool:' row). DRC passes on 226 of the
+1,128 windows, and bench, coverage, mutants (28 of 30, 19 of 20 control, survivors 15, 24 and 91 as before), RTL
+match and the rest pass as in top-signoff-8.
+
 Not done
 ========
 
@@ -281,4 +286,4 @@ Not done
   changed and run again.
 - The slow clock wires come from detours of the upper tree levels round the tiles (see above); the tree stage is
   not changed yet.
-- No full sign-off (drc included) and no ``make signoff`` have run on the new flow.
+- ``make signoff`` has not run on the new flow, and runs/signoff.csv holds the earlier layout's figures.
