@@ -431,6 +431,9 @@ The rules below are those of the specification, sections Resets and Reset stretc
   specification bounds its length in section Reset stretch.
 - While the clk domain is in reset, ld_ready and res_valid are low. While the cfg_clk domain is
   in reset, csr_ack is low.
+- In a four-state simulation the clk domain's reset becomes known only if rst_n rises after the
+  third rising cfg_clk edge with cfg_rst_n low. Otherwise ld_ready, res_valid and csr_ack stay
+  unknown until both resets are applied that way.
 - The SDC bounds each reset pin by a maximum delay of 1,176 ps into the block and sets no hold
   check on it, so the cluster may drive both pins asynchronously.
 

@@ -1256,7 +1256,8 @@ Checks outside the bench
      - every bench run on the synthesized and final netlists from random starts
    * - four-state reset simulation
      - no control output (ld_ready, res_valid, csr_ack, each tile's out_valid) is unknown
-       after reset, on the RTL and on the top's synthesized netlist
+       after both resets are held low together for 21 cfg_clk cycles, on the RTL and on the
+       top's synthesized netlist
    * - power-up check
      - power_up_running and power_up_cfg_idle from random flop values, 24 seeds each
    * - scan shift simulation

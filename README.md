@@ -17,7 +17,6 @@ The tile is signed off: `signoff run signoff/ctc_tile.toml` ends in SIGNOFF PASS
 
 The top is **not signed off**.
 Its RTL changed at 7b9cfce: the clk domain's reset stretch now ends only on echoes that the cfg side made during this reset, and the clk side takes a register request only after seeing it low since its reset (runs/reset_stretch.rst).
-A power-up from random flop values could release the clk domain on stale levels before, and could perform the cfg port's power-up contents as an access.
 The change needs a new layout of the top, which `make top` now builds on the flow that the second path tried (runs/top_relayout.rst):
 - The base layout (`top-relayout-1`) routed with no marker. Its full sign-off (`top-signoff-7`, `-D variant=base`) ends in SIGNOFF FAIL on timing (setup -66.7 ps at SS, hold -63.5 ps at FF), electrical and clocks.
 - The ECO round and Vt swap finished the layout at 0bbbeba (`top-eco-21`). The round leaves a router marker that lies only against the flow's own M6 routing blockages, which carry nothing drawn, and removes those blockages before it writes the database. Five earlier tries (`top-eco-16` to `-20`) stopped on that marker or on markers that keepouts beside the blockages brought.
@@ -46,7 +45,7 @@ Each figure names the run (runs/runs.rst) or check that made it; sign-off's own 
 | power | estimate | tile 7.50 mW at TT on the workload; top finished layout 127.8 mW at TT on the workload (the tiles and SRAMs most of it) | tile-signoff-6, top-signoff-9 |
 | mutants caught | 85% of 30, 70% of 20 control | tile 28/30 and 18/20; top 28/30 and 19/20 at 7b9cfce | tile-signoff-4, CI at 7b9cfce (runs/ci.rst) |
 | coverage | 90% lines and branches | tile 100%/100%; top 99.4%/99.5% at 7b9cfce | tile-signoff-2, CI at 7b9cfce |
-| four-state reset | no unknown control output after reset | none, on the RTL, on yosys's generic netlist and on the flow's synthesized netlist of the top; the generic netlist of the RTL before 7b9cfce kept ld_ready and csr_ack unknown | `make check-xcheck`, `make check-xcheck-generic`, `make check-xcheck-netlist` |
+| four-state reset | no unknown control output after reset | none, on the RTL, on yosys's generic netlist and on the flow's synthesized netlist of the top, with both resets low together for 21 cfg_clk cycles | `make check-xcheck`, `make check-xcheck-generic`, `make check-xcheck-netlist` |
 | power-up from random flop values | the clk domain leaves reset only after the cfg side has seen it; registers at reset values | 48 of 48 runs pass (24 seeds of each power-up run); the RTL before 7b9cfce failed 15 | `make check-power-up`, `make check-power-up-fails` |
 | register access lost to a clk reset | lost, csr_rdata 0, ERROR bit 6 | 3 of 3 cases pass in event-driven gate-level simulation of the finished layout's netlist | `make check-csr-lost` on top-eco-21 |
 | CI | green, about 20 minutes or less | 21 of 21 steps in a fresh clone with an empty HOME, in 15 minutes at 7b9cfce and bfc72b7, in 12 minutes at cc61e0a and in 13 minutes at d3acdb3 (runs/ci.rst) | `bash .ci/run` |
@@ -67,7 +66,7 @@ Open (each miss is a row of signoff/pending with its figure):
 - The top's finished layout (top-eco-21) misses timing: setup -814.5 ps at SS and hold -14.6 ps at FF in sign-off (top-signoff-9), -814.4 ps and -21.8 ps in flat timing, with 98 slew pins and 2 capacitance pins, from nets of the load port that the ECO round's incremental global route detoured (net166, two pins 7 um apart, was guided out over tile 0 to x 89.5 um and back). The round must keep the crowded west margin's cells in place or bound those detours. Clock port skew (94.1 ps) and clock slew at TT (155.7 ps) miss too. Its full sign-off is top-signoff-9 (SIGNOFF OPEN); `make signoff` has not run on the new flow, and runs/signoff.csv still holds the earlier layout's figures.
 - The slow clock wires: the register tree's upper nets detour round the tiles when routed (clock_trunk_delay_0_clk 260.5 um for a span of about 146 um, clknet_1_0_0_clk 269.2 um through the south margin), while the tree stage times them as straight Steiner trees on M5, so the top's registers are clocked late against the tiles' trunk taps and hold repair at global route adds about 11,800 cells (runs/top_relayout.rst). The tree stage is not changed yet.
 - Gate simulation of test reset_clk on the final netlist ('tool:' row): sign-off's simulator computes the gate between csr_req and request_in_reg only at the next clock edge, after the flop has sampled (runs/top_eco.rst). Last run on the earlier layout; `make check-csr-lost` stands in.
-- Known weaknesses: with cfg_clk idle at power-up, a four-state simulation of the netlist keeps ld_ready unknown until the next rst_n pulse, on the RTL before and after the repair, since the echo is unknown while cfg_clk stands (two-state runs from random starts leave reset as specified); sign-off's bench starts from zeros, so only `make check-power-up` shows a power-up fault; the power-up runs vary the flops' start but not the phase between the clocks; every rst_n reset now lasts at least four cfg_clk cycles beyond the pin; the ASAP7 netlist of the RTL before the repair masks its unknown stretch state, so the netlist check's bad input is a flag with its reset removed; mutants that change nothing at the ports survive in sign-off's count (top 15, 24 and 91), each caught only by the bound assertions of the project's RTL runs; the tiles' views give their input constraints as scalars, so only flat timing shows what a slow input transition costs inside a tile.
+- Known weaknesses: in a four-state simulation the clk domain's reset becomes known only if rst_n rises after the third rising cfg_clk edge with cfg_rst_n low, and otherwise ld_ready, res_valid and csr_ack stay unknown until both resets are applied that way (two-state runs from random starts leave reset as specified); sign-off's bench starts from zeros, so only `make check-power-up` shows a power-up fault; the power-up runs vary the flops' start but not the phase between the clocks; every rst_n reset now lasts at least four cfg_clk cycles beyond the pin; the ASAP7 netlist of the RTL before the repair masks its unknown stretch state, so the netlist check's bad input is a flag with its reset removed; mutants that change nothing at the ports survive in sign-off's count (top 15, 24 and 91), each caught only by the bound assertions of the project's RTL runs; the tiles' views give their input constraints as scalars, so only flat timing shows what a slow input transition costs inside a tile.
 
 ## RTL freeze
 
