@@ -172,10 +172,10 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 	$(call flow_orfs,ctc_top,do-gds ADDITIONAL_GDS=$(CURDIR)/$(TILE_RESULTS)/6_final.gds)
 	@touch $@
 
-# One closing ECO round (flow/scripts/eco_close.tcl, flow variant eco) mends the routed top and routes only the nets
-# that it changed, and a Vt swap (flow/scripts/eco_vt.tcl, flow variant eco_vt) closes it without a route. ORFS's
-# final report, which extracts the layout again, runs in each, and the GDS in the last. eco_vt's 6_final.* is the
-# top's layout (TOP_FINAL).
+# One closing ECO round (flow/scripts/eco_close.tcl, flow variant eco) mends the routed top and routes its signal
+# nets again from a new global route, and a Vt swap (flow/scripts/eco_vt.tcl, flow variant eco_vt) closes it without
+# a route. ORFS's final report, which extracts the layout again, runs in each, and the GDS in the last. eco_vt's
+# 6_final.* is the top's layout (TOP_FINAL).
 TOP_RESULTS := build/ctc_top/results/asap7/ctc_top
 TOP_REPORTS := build/ctc_top/reports/asap7/ctc_top
 TOP_FINAL := $(TOP_RESULTS)/eco_vt

@@ -60,7 +60,6 @@ foreach net [$block getNets] {
 # Unchanged nets keep their extracted parasitics, and a net that a repair makes or changes is timed without its wire
 # until the final report extracts the layout again, so the margins allow for that.
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
 # SLEW
@@ -175,12 +174,18 @@ puts $summary "hold_buffers $hold_buffers"
 eco_report repaired
 
 # PLACEMENT
-# Unchanged cells are locked, so that only new and resized ones move.
+# Unchanged cells, and cells resized to a master of the same width (a Vt swap), are locked, so that only new and
+# wider cells move.
 set locked {}
 set fresh 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+  set same_width 0
+  if {[dict exists $before_insts $name]} {
+    set old_master [[ord::get_db] findMaster [lindex [dict get $before_insts $name] 0]]
+    set same_width [expr {$old_master ne "NULL" && [$old_master getWidth] == [[$inst getMaster] getWidth]}]
+  }
+  if {$same_width} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -199,9 +204,11 @@ check_placement -verbose
 puts $summary "cells_placed $fresh"
 
 # ROUTE
-# Every signal net, and every clock net that the ECO changed, loses its wires and is routed again on the incremental global route's guides. A route of the
-# changed nets alone stopped on DRT-1231 (a pin with no access point) at cells and nets that the ECO had not touched
-# (top-eco-14), and routing every net from its guides has routed clean in each ECO round since.
+# Every signal net, and every clock net that the ECO changed, loses its wires and is routed again from a new global
+# route of the whole block. A route of the changed nets alone stopped on DRT-1231 (a pin with no access point) at
+# cells and nets that the ECO had not touched (top-eco-14). An incremental global route kept the unchanged nets'
+# guides and sent changed nets in the full west margin out over tile 0 (top-eco-21: net166, two pins 7 um apart,
+# from 3.2 fF to 52.1 fF), so the whole block is routed again and shares the margin's tracks afresh.
 set changed 0
 set rerouted 0
 foreach net [$block getNets] {
@@ -234,7 +241,52 @@ foreach net [$block getNets] {
 puts $summary "changed_nets $changed"
 puts $summary "rerouted_nets $rerouted"
 flush $summary
-global_route -end_incremental
+global_route -congestion_iterations 30 -verbose -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# DETOURS
+# Each net's guides are measured against the box of its pins, and a net whose guides reach more than detour_limit
+# (um) past that box on any side is listed. The global route's own parasitics are not read here: it leaves the
+# clock nets, which keep their wires, without any.
+set detour_limit 20.0
+set dbu [$block getDbUnitsPerMicron]
+set detours {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] == 0} {
+    continue
+  }
+  set pin_box {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $pin_box] < 2} {
+    continue
+  }
+  set pin_x1 [tcl::mathfunc::min {*}[lmap box $pin_box {lindex $box 0}]]
+  set pin_y1 [tcl::mathfunc::min {*}[lmap box $pin_box {lindex $box 1}]]
+  set pin_x2 [tcl::mathfunc::max {*}[lmap box $pin_box {lindex $box 2}]]
+  set pin_y2 [tcl::mathfunc::max {*}[lmap box $pin_box {lindex $box 3}]]
+  set reach 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set reach [tcl::mathfunc::max $reach [expr {$pin_x1 - [$box xMin]}] [expr {[$box xMax] - $pin_x2}] \
+      [expr {$pin_y1 - [$box yMin]}] [expr {[$box yMax] - $pin_y2}]]
+  }
+  set reach [expr {$reach / double($dbu)}]
+  if {$reach > $detour_limit} {
+    lappend detours [list [$net getName] $reach]
+  }
+}
+set detours [lsort -real -decreasing -index 1 $detours]
+puts $summary "detoured_nets [llength $detours]"
+foreach item [lrange $detours 0 9] {
+  puts $summary "detour [lindex $item 0] [format %.1f [lindex $item 1]]"
+}
+
 set report $::env(REPORTS_DIR)/eco_drc.rpt
 detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
