@@ -16,11 +16,9 @@ The supply enters on M9 straps, which are fed directly from bumps.
 The behaviour at the ports is given in the Raipur-CTC interface, and the port budgets in the
 specification, section Timing budgets.
 
-Layout figures without a named run come from the final database of flow variant eco_vt at
-commit 2d50f49, which is the layout judged by top-signoff-6. That layout was built from the RTL
-before the reset-stretch repair of 7b9cfce. The layout of the repaired RTL misses timing and is
-not signed off (runs/top_relayout.rst), so the timing, clock, power and check figures below are of
-the earlier layout, while the outline, pins, grid and bumps are the same in both.
+Layout figures without a named run come from the final database of flow variant eco_vt built at
+commit c553c94 (top-eco-23), which is the layout judged by top-signoff-11. It misses timing by a few
+picoseconds and is not signed off (runs/top_relayout.rst).
 Figures that rest on the SRAMs' typical-only model, on the SRAMs' assumed power or on the tile's
 timing views are marked as estimates.
 
@@ -404,14 +402,15 @@ Only the register handshake and the reset indications cross between the clocks, 
 synchronizers inside the block, so the cluster needs no phase relation between them.
 
 The block's clock tree is balanced at its registers.
-From the clk pin, the 3,191 clk registers are reached at a mean of 587.6 ps at SS, 466.3 ps at TT
-and 395.9 ps at FF, and from 442.5 ps to 772.2 ps at SS (``make clock-tree-top``, on the layout of
-top-signoff-6).
+From the clk pin, the 3,194 clk registers are reached at a mean of 589.7 ps at SS, 475.8 ps at TT
+and 411.1 ps at FF, and from 454.8 ps to 750.5 ps at SS (``make clock-tree-top``, on the layout of
+top-eco-22).
 Because the port budgets count from that mean, the cluster must tap the block's clk pin early by
 the block's insertion delay, in the same way as the top taps its tiles (the specification, section
 Clock tree).
-The port registers of clk lie within a skew of 45.5 ps at SS, 35.8 ps at TT and 31.7 ps at FF,
-against the specification's limit of 58.8 ps (top-signoff-6).
+The port registers of clk lie within a skew of 97.1 ps at SS, 90.7 ps at TT and 87.7 ps at FF, over
+the specification's limit of 58.8 ps (top-signoff-11). The latest are the load port's registers, which sit
+below a register tree net that detours round the tiles.
 
 Resets
 ------
@@ -495,16 +494,16 @@ transformed with the block.
 
 The specification's static IR budget is 3% per rail, split as 0.8% in the tile and 2.2% at the
 top, since the two drops add.
-The top's drop from the bumps is 1.40% on VDD and 1.61% on VSS (top-signoff-6), and the tile's is
+The top's drop from the bumps is 1.48% on VDD and 1.86% on VSS (top-signoff-11), and the tile's is
 0.19% on VDD and 0.22% on VSS (tile-signoff-2).
-Counting both worst points as if they coincided, the block uses at most 1.59% on VDD and 1.83% on
+Counting both worst points as if they coincided, the block uses at most 1.67% on VDD and 2.08% on
 VSS.
 The budget itself allots the whole 3% to the block, so the cluster has no allotted share.
-On the measured drops, 1.41% on VDD and 1.17% on VSS remain for the package, the bumps and any
+On the measured drops, 1.33% on VDD and 0.92% on VSS remain for the package, the bumps and any
 resistance between the bumps and the M9 straps.
 These figures are estimates, since they rest on 3 mW for each 256x128 SRAM and 2 mW for the 256x64
 SRAM.
-The block draws 128.0 mW at TT on the workload bench run (top-signoff-6), an estimate on the same
+The block draws 127.7 mW at TT on the workload bench run (top-signoff-11), an estimate on the same
 grounds.
 
 Scan
@@ -550,7 +549,7 @@ No chain crosses a clock domain, and no chain ends on the first stage of a synch
      - cfg_clk
      - non-inverting
 
-The chains hold 22,737 flops in all (``make check-scan-top``, on the layout of top-signoff-6, which
+The chains hold 22,740 flops in all (``make check-scan-top``, on the layout of top-eco-22, which
 shifts a pattern through each chain).
 ASAP7's scan flop has only an inverted output, so the polarity of a chain depends on its cells and
 is given above.
@@ -571,26 +570,26 @@ The block's timing, and so its views, rest on the views of its parts, which leav
 
 - The tile's views state its input constraints as scalars, with no dependence on the transition
   at the tile's pin. Only flat timing of the whole hierarchy shows what a slow transition at a tile
-  pin costs (42.7 ps on scan_in[38] into tile 4, ``make flat-timing``). The closing Vt swap allows
-  for it with a margin of 50 ps on paths into the tiles' input pins rather than by timing them.
+  pin costs (42.7 ps on scan_in[38] into tile 4 in ``make flat-timing`` of an earlier layout). The
+  closing Vt swap allows for it with a margin of 50 ps on paths into the tiles' input pins rather
+  than by timing them.
 - The SRAMs have a typical model only. The slow and fast views rest on that model, with a derate of
   10% on the SRAM cells (0.90 early, 1.10 late) against 5% on the other cells and wires. Figures on
   SRAM paths at SS and FF are therefore estimates. The A path starts with the SRAM's
   clock-to-output of 218 ps, 240 ps with the derate.
 
-On the block alone, with the tile's views, sign-off reads setup +6.0 ps at SS and hold +8.9 ps at
-FF (top-signoff-6, estimates).
-Flat timing with the tile's netlist and parasitics under each instance meets setup by +0.1 ps at
-SS (scan_in[38] into tile 4) and hold by +1.4 ps at FF (``make flat-timing``, on the layout of
-top-signoff-6, estimates because of the SRAM model).
-These margins are thin, so the cluster should keep its port timing within the budgets above
-rather than borrow from the block.
+On the block alone, with the tile's views, sign-off reads setup -4.4 ps at SS and hold -12.4 ps at
+FF (top-signoff-11, estimates), both on the load port's input paths.
+Flat timing with the tile's netlist and parasitics under each instance reads setup -4.2 ps at SS
+and hold -12.4 ps at FF, and -8.9 ps at FF from the tiles' outputs into the result chains (``make
+flat-timing``, on the layout of top-eco-22, estimates because of the SRAM model).
+The block has no margin, so the cluster must keep its port timing within the budgets above.
 
 Verification status
 ===================
 
-The block is not signed off. Its full sign-off, top-signoff-6, ends in SIGNOFF OPEN, with all
-checks passing but one item of gate simulation.
+The block is not signed off. Its full sign-off, top-signoff-11, ends in SIGNOFF OPEN. Timing, clocks and
+electrical miss by the figures below, and one item of gate simulation fails.
 
 .. list-table::
    :header-rows: 1
@@ -600,40 +599,41 @@ checks passing but one item of gate simulation.
      - result
      - source
    * - DRC
-     - pass, with the rule deck on 226 of 1,128 windows of 10 um (sign-off checks a fifth of a
-       large die in ASAP7, which has no sign-off decks)
-     - top-signoff-6
+     - pass, with the rule deck on a sample of 10 um windows (sign-off checks a fifth of a large
+       die in ASAP7, which has no sign-off decks)
+     - top-signoff-11
    * - LVS
      - pass, with cells compared to their library layouts and metal traced to every pin, and no
        device extraction
-     - top-signoff-6
+     - top-signoff-11
    * - routing, equivalence to the synthesized netlist and to the RTL
      - pass
-     - top-signoff-6
+     - top-signoff-11
    * - timing
-     - setup +6.0 ps at SS, hold +8.9 ps at FF (estimates)
-     - top-signoff-6
+     - setup -4.4 ps at SS (3 endpoints), hold -12.4 ps at FF (82 endpoints), estimates
+     - top-signoff-11
    * - flat timing
-     - setup +0.1 ps at SS, hold +1.4 ps at FF (estimates)
+     - setup -4.2 ps at SS, hold -12.4 ps at FF (estimates)
      - ``make flat-timing``
    * - electrical
-     - no pin over 320 ps at any corner, the tiles' input pins included
-     - top-signoff-6
+     - 6 pins over 320 ps at SS, worst 388.6 ps; none over the capacitance limit
+     - top-signoff-11
    * - clocks
-     - clock slew 43.4 ps at TT (limit 60 ps), port skew of clk 45.5 ps at SS
-     - top-signoff-6
+     - clock slew 139.3 ps at TT at 21 register clock pins (limit 60 ps), port skew of clk 97.1
+       ps at SS (limit 58.8 ps)
+     - top-signoff-11
    * - IR drop and power
-     - 1.40% on VDD, 1.61% on VSS, 128.0 mW at TT (estimates)
-     - top-signoff-6
+     - 1.48% on VDD, 1.86% on VSS, 127.7 mW at TT (estimates)
+     - top-signoff-11
    * - bench, coverage, mutants
-     - 15 of 15, 99.1% of lines and 98.5% of branches, 28 of 30 and 19 of 20 control
-     - top-signoff-6
+     - 16 of 16, 99.4% of lines and 99.5% of branches, 28 of 30 and 19 of 20 control
+     - top-signoff-11
    * - gate simulation
-     - 21 of 22. Bench run reset_clk on the final netlist fails, an open 'tool:' item.
-     - top-signoff-6
+     - 23 of 24. Bench run reset_clk on the final netlist fails, an open 'tool:' item.
+     - top-signoff-11
    * - register accesses lost to a clk reset, event-driven gate level
      - 3 of 3 cases pass on the final netlist
-     - ``make check-csr-lost`` (top-signoff-6)
+     - ``make check-csr-lost`` (top-eco-22)
    * - scan shift, four-state reset
      - pass
      - ``make check-scan-top``, ``make check-xcheck``
@@ -647,13 +647,12 @@ The synthesized netlist passes the same run.
 ``make check-csr-lost`` stands in for it. It simulates the same final netlist in Icarus Verilog
 with the kit's cell models, event-driven, in three cases (a write that completes, and a write and
 a read lost to a clk reset), and all three pass.
-The block is not signed off while the row stands.
+The block is not signed off while this row and the timing, clock and electrical misses stand.
 
 Not run:
 
 - ``make signoff`` from an empty build folder in one run. Its run from scratch (make-signoff-1)
   stopped in the first ECO round, and the later stages were built in later runs.
-- ``make views``, whose views are not yet built.
 - Timing with slow and fast SRAM models, which the kit does not have.
 - Timing, IR drop and DRC of the block placed in a cluster, and IR drop with the chip's bump
   map or in any orientation other than R0.

@@ -702,6 +702,22 @@ and corner with extracted parasitics.
      - 0
      - 1 against a blockage, removed with it
      - 38,054 logic cells, SLVT 3.13%; 98 slew pins, 2 capacitance pins
+   * - top-eco-22
+     - the ECO round with a new global route of the whole block after its repairs, resized cells of unchanged width kept in place, then the Vt swap (make top, 12 threads): global route about 3 min, no overflow, 188 nets guided more than 20 um past their pins; detailed route about 100 min, no marker at the end (its 58th pass 17 min 45 s on one thread); the round's final report read setup -62.81 ps
+     - -7.22 after the Vt swap
+     - -23.1 (flow's final report)
+     - -13.31 (FF, the Vt swap's reading)
+     - 0
+     - 0
+     - 527,742 um of wire; 6 slew pins, no capacitance pin
+   * - top-eco-23
+     - make top at c553c94 (the round of top-eco-22 without its reading of the global route's parasitics), 12 threads: the round's summary, its database (6_final.odb, byte for byte) and the Vt swap's files, but for the dates in the SPEF and GDS headers, equal top-eco-22's
+     - -7.22 after the Vt swap
+     - -23.1 (flow's final report)
+     - -13.31 (FF, the Vt swap's reading)
+     - 0
+     - 0
+     - 527,742 um of wire; 6 slew pins, no capacitance pin
    * - tile-signoff-6
      - the tile rebuilt on a new machine beside the top, full sign-off at 7b9cfce
      - +15.4
@@ -734,6 +750,22 @@ and corner with extracted parasitics.
      -
      - 0
      - 4,473.9 um2 of cells, IR 1.84%, 127.8 mW at TT
+   * - top-signoff-10
+     - full sign-off of a copy of top-eco-22's layout (flow variant eco_vt, -D variant naming the copy, 3 cores), signoff 1.6d: SIGNOFF FAIL on the record's pending row alone, which had nothing left under it; slack, clocks, electrical and gatesim's 'tool:' row open; DRC, LVS, routing, equivalence, RTL, IR, power, bench, coverage and mutants (28 of 30, 19 of 20 control) pass
+     - -4.4
+     - -8.9
+     - -12.4 (FF)
+     -
+     - 0
+     - 4,473.9 um2 of cells, IR 1.86%, 127.7 mW at TT
+   * - top-signoff-11
+     - full sign-off of top-eco-23's layout (flow variant eco_vt, 12 cores, --record), signoff 1.6d: SIGNOFF OPEN, every figure equal to top-signoff-10's; slack, clocks, electrical and gatesim's 'tool:' row open, every other check passes; figures written to runs/signoff.csv
+     - -4.4
+     - -8.9
+     - -12.4 (FF)
+     -
+     - 0
+     - 4,473.9 um2 of cells, IR 1.86%, 127.7 mW at TT
 
 Records: tile_first_pass.rst (tile-synth-1 to tile-place-2) and top_first_place.rst
 (top-synth-1 to top-place-5), top_first_route.rst (top-cts-5 to top-final-9), top_eco.rst (the ECO stage and the

@@ -13,16 +13,16 @@ ctc_tile,synth_cells,26834
 ctc_tile,timed_endpoints,9888
 ctc_tile,wire_length_um,95655.8
 ctc_top,bench_macs_per_cycle,32
-ctc_top,cell_area_um2,4449.98
+ctc_top,cell_area_um2,4473.89
 ctc_top,core_area_um2,108461
 ctc_top,die_area_um2,108873
 ctc_top,excepted_endpoints,256
 ctc_top,exceptions,14
-ctc_top,hold_slack_ns,0.00887
+ctc_top,hold_slack_ns,-0.012411
 ctc_top,max_delays_ns,1.176
 ctc_top,period_ns,1.176
-ctc_top,power_mw,127.967
-ctc_top,setup_slack_ns,0.006004
-ctc_top,synth_cells,19148
-ctc_top,timed_endpoints,21956
-ctc_top,wire_length_um,528579
+ctc_top,power_mw,127.691
+ctc_top,setup_slack_ns,-0.004361
+ctc_top,synth_cells,19525
+ctc_top,timed_endpoints,21968
+ctc_top,wire_length_um,527754

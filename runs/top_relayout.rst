@@ -5,8 +5,10 @@ Top, laid out anew
 The reset-stretch repair (runs/reset_stretch.rst) changed the top's RTL, so the top was synthesized and laid out
 again on a new machine, from an empty build folder, with ``make top`` at 7b9cfce's RTL (runs top-relayout-1, at
 72ed4c1's scripts, and top-eco-16, at ea9dceb's). The tile was rebuilt beside it from its unchanged inputs and
-signed off again (tile-signoff-6). The layout was finished at 0bbbeba (top-eco-21), but it misses setup by
-814.5 ps at SS, far worse than the base layout, because the ECO round's reroute detoured the load port's nets.
+signed off again (tile-signoff-6). The layout was first finished at 0bbbeba (top-eco-21), but it missed setup by
+814.5 ps at SS, far worse than the base layout, because the ECO round's incremental global route detoured the load
+port's nets. The round now routes the whole block again from a new global route, and the finished layout
+(top-eco-22, rebuilt as top-eco-23) misses setup by 4.4 ps and hold by 12.4 ps, on the load port's input paths.
 
 The layout follows the path that flow variant base2 tried (runs/top_closure.rst), now the top's own flow: the grid
 step adds the rail stacks and an M6 blockage along the tiles' edges, repairs aim 20% under the slew and capacitance
@@ -220,8 +222,8 @@ before writing it, so that sign-off's routing check, which runs the router's che
 LEF's rules, judges the drawn wires against the tiles' own obstructions. The count of markers read from the report
 must equal the router's own count, or the round stops.
 
-Finished layout
-===============
+First finished layout
+=====================
 
 With markers against the blockages left and the blockages removed, ``make top`` ran through the ECO round and the
 Vt swap (top-eco-21, 12 threads). The repairs read as in every try before (setup +0.07 ps, hold -8.30 ps). The
@@ -279,11 +281,129 @@ signoff/pending (slack, clocks and electrical as above, record, and gatesim's 't
 1,128 windows, and bench, coverage, mutants (28 of 30, 19 of 20 control, survivors 15, 24 and 91 as before), RTL
 match and the rest pass as in top-signoff-8.
 
+ECO round from a new global route
+================================
+
+The detours came from the incremental global route, not from the margin's capacity: the base layout's global route
+had placed the same nets compactly. The ECO round (flow/scripts/eco_close.tcl, at the commit of top-eco-22) now
+changes two things:
+
+- It no longer starts an incremental global route before its repairs. After the repairs and the placement it
+  destroys the wires of every signal net, as before, and runs a new global route of the whole block (30 congestion
+  iterations, as the flow's own global route), so that changed and unchanged nets share the margin's tracks afresh.
+  Clock nets that the round did not change keep their wires; the global route leaves them alone.
+- Cells that the repairs resized to a master of the same width (Vt swaps) stay locked with the unchanged cells, so
+  only new and wider cells move: 3,761 cells were placed, against 3,905 before.
+
+After the global route the round lists every net whose guides reach more than 20 um past the box of its pins. 188
+nets do, the worst two being clock nets that the round keeps (clock_trunk_delay_0_clk 57.0 um, clknet_1_0_0_clk
+40.4 um, both guided so in the base layout) and the worst signal net 42.8 um (net16258). In top-eco-22 the round
+also read the global route's own parasitics, which leave the kept clock nets without wire, so the reading (setup
+-196.5 ps, with clock arrivals up to 210 ps apart on one register pair) told nothing about timing; the round no
+longer reads them.
+
+``make top`` at 12 threads (top-eco-22): the repairs read as before (setup +0.07 ps, hold -8.30 ps on the base
+layout's parasitics). The global route took about 3 minutes with no overflow, and the detailed route about 100
+minutes: three M6 shorts stayed from its 24th pass, and its 58th pass, on the guides of their nets, ran on one
+thread for 17 minutes 45 seconds; the last pass left no marker, and none lay against a blockage. The round's final
+report, which extracts the layout, then read setup -62.81 ps (TNS -431.3 ps), and the Vt swap brought it to -7.22
+ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - top-eco-21 (incremental global route)
+     - top-eco-22 (new global route)
+   * - routed wire
+     - 548,724 um
+     - 527,742 um
+   * - net166 (input166 to hold17738)
+     - 52.1 fF
+     - 1.76 fF
+   * - setup at SS after the round, flow's final report (ps)
+     - -863
+     - -62.81
+   * - setup at SS after the Vt swap, flow's final report (ps)
+     - -812.67
+     - -7.22
+   * - setup at SS, sign-off (ps)
+     - -814.5 (86 endpoints)
+     - -4.4 (3 endpoints)
+   * - hold at FF, sign-off (ps)
+     - -14.6 (40 endpoints)
+     - -12.4 (82 endpoints)
+   * - pins over the slew limit at SS, sign-off
+     - 98, worst 1,352 ps
+     - 6, worst 388.6 ps
+   * - pins over the capacitance limit
+     - 2
+     - 0
+
+The worst misses of both kinds lie on the load port's input paths, from ld_data through the hold chains into
+u_load_port.entry_data (flat timing also finds 12 hold misses of up to 8.9 ps from the tiles' outputs into the
+result chains, where the tiles are clocked early by their insertion delay). The load port's capture registers hang below clknet_1_0_0_clk, the register tree net that detours
+through the south margin (111 ps of wire at SS in top-eco-22), so they are clocked about 90 ps after the mean of the
+registers, from which the port budgets are counted. Hold at FF then needs that much more delay in the chain, which
+costs about twice as much at SS. The window is still wide enough, but the round repairs on the base layout's
+parasitics with changed nets unrouted, and the route moves these paths by up to 15 ps, so a few land on either
+side. Three of the six slew pins are the inputs of that net's loads (clkbuf_split_4_1_0/A at 388.6 ps); the other
+three are signal pins (g_a_stage[0].u_a_stage.write_data[111] and [113], place8205/A).
+
+The full sign-off of a copy of top-eco-22's flow variant eco_vt (top-signoff-10, signoff 1.6d, ``-D variant``
+naming the copy, 3 cores) ends in SIGNOFF FAIL only because the pending row of the record had nothing left under
+it; every other failure is a row of signoff/pending:
+
+.. code-block:: text
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 6 pins over; worst clkbuf_split_4_1_0/A 0.3886 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.004361 ns (at least 0), ld_data[241] to u_load_port.entry_data[1][241]_reg/D;
+                 3 of 10813 endpoints miss, by 0.008919 ns in all
+            fail hold/func/FF: -0.012411 ns (at least 0), ld_data[253] to u_load_port.entry_data[1][253]_reg/D;
+                 82 of 10749 endpoints miss, by 0.2322 ns in all
+    OPEN  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.097148 ns (at most 0.0588), u_load_port.entry_data[1][110]_reg/CLK at
+                 0.6875, mean 0.5903; 537 of 681 port registers over
+            fail slew/func/TT: 139.33 ps (at most 60), u_load_port.write_select[6]_reg/CLK; 21 of 3268 pins over
+    OPEN  gatesim      23 of 24 items passed
+    FAIL  record       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row ctc_top:record: remove the row
+
+DRC, LVS, routing (no router marker), equivalence, RTL match, crossings, grid, IR (1.86% on VSS, 1.48% on VDD),
+power (127.7 mW at TT on the workload), bench, coverage (99.4% lines, 99.5% branches) and mutants (28 of 30, 19 of
+20 control) pass. Gate simulation fails only its 'tool:' row, reset_clk on the final netlist, as on every layout
+before.
+
+On the same copy, flat timing (runs/flat_timing.rst) reads setup -4.2 ps at SS and hold -12.4 ps at FF on the load
+port's paths, and hold -8.9 ps at FF on paths that cross a tile's edge. The loop report (runs/loop_report.rst) reads 529.0 ps on the running maximum and 248.1 ps on
+the shift and add in every instance. The own checks pass: ``make check-scan-top`` (72 chains, 22,740 flops),
+``make check-csr-lost`` (3 of 3 cases), ``make check-clock-gates-top``, ``make layout-figures-top`` (38,054 logic
+cells, SLVT 1.73%) and ``make clock-tree-top`` (3,194 registers at 454.8 to 750.5 ps at SS, mean 589.7 ps).
+
+The rebuild at the committed script (top-eco-23, ``make top`` at c553c94, 12 threads) repeated top-eco-22 exactly:
+the round's summary and its database (6_final.odb) are equal byte for byte, and of the Vt swap's files only the
+dates in the SPEF header and the GDS's library and structure records differ. The full sign-off of the rebuilt
+layout itself (top-signoff-11, 12 cores, ``--record``) ends in SIGNOFF OPEN with every figure
+equal to top-signoff-10's: slack, clocks, electrical and gatesim's 'tool:' row are open, the record row is gone,
+and the run wrote the layout's figures to runs/signoff.csv.
+
+``make views`` then wrote the hand-off views of both levels from the rebuilt layout, and ``make check-views``
+passes on them.
+
 Not done
 ========
 
-- The finished layout misses setup by 814.5 ps, from the ECO round's detoured reroute; the ECO round must be
-  changed and run again.
-- The slow clock wires come from detours of the upper tree levels round the tiles (see above); the tree stage is
-  not changed yet.
-- ``make signoff`` has not run on the new flow, and runs/signoff.csv holds the earlier layout's figures.
+- The finished layout misses setup by 4.4 ps and hold by 12.4 ps on the load port's input paths, and port skew,
+  clock slew and six slew pins miss. Each traces to the register tree's upper nets, which detour round the tiles
+  when routed (clknet_1_0_0_clk above all), while the tree stage times them as straight wires on M5. The tree stage
+  is not changed yet. Timing it on the global route's parasitics, or placing its upper levels where straight
+  routes exist (the margins and the gaps beside the tiles rather than the channel), would have to be judged at the
+  tree stage and global route, and needs the top laid out again from the tree (about three hours at 12 threads
+  with the ECO round).
+- A second repair pass on the extracted layout, which could place the load port's few paths back inside their
+  window, is not in the round: each such pass costs a route of the whole block (about 100 minutes).
+- The router's late passes on the guides of a few marked nets run on one thread (17 minutes 45 seconds for the
+  58th in top-eco-22); nothing in the round bounds them.
+- ``make signoff`` has not run on the new flow from an empty build folder.
