@@ -64,3 +64,6 @@ CI
    * - d3acdb3
      - 13
      - the ECO round's marker handling; 21 steps
+   * - 2980306
+     - 12
+     - the ECO round's new global route and the finished layout's records; 21 steps
